@@ -1,0 +1,278 @@
+.. ------------------------------------------------------------------
+.. interface.rst : ports, packets and registers of the cfr macro
+.. ------------------------------------------------------------------
+
+=================================
+Martingale-CFR interface
+=================================
+
+1 Conventions
+=============
+
+The macro has one clock, ``clk``, and every port is sampled or driven on
+its rising edge. Edges are numbered. A value "at edge k" is the value that
+a port holds just before rising edge k, so that an input at edge k is
+captured by edge k. Every count of clocks in this document counts edges.
+
+Numbers in the stream are two's complement. Gains and depths are unsigned
+Q1.15, so that 32,768 is exactly 1.0. Window taps are unsigned Q1.13, so
+that 8,192 is exactly 1.0.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Every input is synchronous to
+``clk``.
+
+.. table:: Ports
+
+   ===================  ====  ====  =====  ==========================================
+   Port                 Dir   Bits  Edge   Use
+   ===================  ====  ====  =====  ==========================================
+   tx0_in_valid         in    1     west   branch 0 sample valid
+   tx0_in_i, tx0_in_q   in    16    west   branch 0 sample
+   cfg_in_valid         in    1     west   configuration lane framing
+   cfg_in_data          in    16    west   configuration lane word
+   cfg_instance_id      in    4     west   static strap, compared with packet headers
+   tx1_in_valid         in    1     west   branch 1 sample valid
+   tx1_in_i, tx1_in_q   in    16    west   branch 1 sample
+   tx0_out_valid        out   1     east   branch 0 sample valid
+   tx0_out_i, tx0_out_q out   16    east   branch 0 sample
+   cfg_out_valid        out   1     east   response framing
+   cfg_out_data         out   16    east   response word, 0 while cfg_out_valid is 0
+   tx1_out_valid        out   1     east   branch 1 sample valid
+   tx1_out_i, tx1_out_q out   16    east   branch 1 sample
+   clk                  in    1     north  clock, 1228.8 MHz
+   rst_n                in    1     north  synchronous reset, active low
+   scan_en              in    1     north  scan shift enable, 0 in functional mode
+   scan_in              in    16    north  scan chain inputs
+   scan_out             out   16    north  scan chain outputs
+   ===================  ====  ====  =====  ==========================================
+
+3 Sample stream
+===============
+
+Each branch takes one sample at every edge. A sample that is on the input
+ports at edge n leaves on the output ports after edge n + 53, so the
+latency is 53 clocks in both branches and in every instance. The latency
+does not depend on configuration, threshold or traffic.
+
+A sample with valid low is forced to zero at the input register. It enters
+the peak detector and the meters as zero power, is never a peak, and leaves
+as zero with valid low. Output data are 0 for such samples.
+
+A branch whose enable bit is 0 passes its samples unchanged (gain 1.0, no
+clip, no peak detection). The meters and the histogram keep running.
+
+4 Reset
+=======
+
+``rst_n`` is registered at the pin and reaches the logic through a tree of
+four register stages in total. Let edge k be the first edge at which
+``rst_n`` is sampled high after a reset. Then:
+
+.. table:: Reset timing
+
+   ===============================  =========================================
+   Item                             Value
+   ===============================  =========================================
+   Shortest reset pulse             ``rst_n`` low at 6 consecutive edges
+   Inputs ignored                   every edge from the first low edge to k + 3
+   First accepted transfer          edge k + 4, on both streams and cfg_in
+   Outputs during reset             every ``*_out_valid`` and cfg_out_valid 0
+   First valid output               53 clocks after the first accepted sample
+   ===============================  =========================================
+
+Reset returns every control register, counter, meter, state machine and
+configuration register to the value in the register map, restarts every
+interval count, leaves both branches disabled, and starts a histogram clear
+sweep of 128 clocks in each branch. Data registers of the stream are not
+reset. Samples in flight at the reset are lost.
+
+The packet parser samples ``cfg_in_valid`` at edge k + 3, the last ignored
+edge. A header at edge k + 4 is accepted only if ``cfg_in_valid`` was low at
+edge k + 3. Otherwise the parser skips to the next edge with
+``cfg_in_valid`` low, so that a packet running across the end of a reset is
+never decoded from its middle.
+
+5 Configuration packets
+=======================
+
+A packet is one unbroken run of edges with ``cfg_in_valid`` high. Its first
+word is the header, laid out as below.
+
+.. table:: Header word
+
+   =======  ============  ==============================================
+   Bits     Field         Use
+   =======  ============  ==============================================
+   15:12    instance      compared with ``cfg_instance_id``
+   11:8     opcode        see the opcode table
+   7:0      argument      register address, branch or tap address
+   =======  ============  ==============================================
+
+A packet whose instance field differs from ``cfg_instance_id`` is skipped
+to its end and not counted. The opcodes and their lengths in words,
+header included, are:
+
+.. table:: Opcodes
+
+   ======  ============  ======  ==============================================
+   Code    Name          Words   Argument and payload
+   ======  ============  ======  ==============================================
+   0x1     WRITE_REG     3       register address, data bits 31:16, data 15:0
+   0x2     WRITE_WINDOW  3       bit 6 branch, bits 5:0 tap; bits 27:16 in
+                                 word 1 bits 11:0, bits 15:0 in word 2
+   0x3     READ_REG      1       register address
+   0x4     READ_HIST     1       bit 0 branch
+   0x5     CLEAR_HIST    1       bit 0 branch
+   ======  ============  ======  ==============================================
+
+A packet of L words that starts at edge h is complete when
+``cfg_in_valid`` is low at edge E = h + L. Its data are held until then, and
+nothing is written or requested before edge E. A packet whose valid falls
+earlier or later than its opcode states, or whose opcode is not in the
+table, is dropped and counts once in PACKET_ERRORS. The parser then waits
+for ``cfg_in_valid`` low before it takes the next header. A write to a
+read-only or unmapped address, and a read of an unmapped address, count in
+PACKET_ERRORS and have no other effect.
+
+5.1 Writes
+----------
+
+A register write whose packet completes at edge E takes effect for every
+sample that is on the input ports at edge E + 2 or later, and for none
+before it.
+
+A window write stores one 28-bit word in every window SRAM of the target
+branch (the engines hold identical copies). Bits 13:0 are tap t of shape 0
+and bits 27:14 tap t of shape 1. The write is accepted only if none of the
+branch's engines is busy at edge E and the branch was disabled for every
+sample on the input ports from edge E − 12 to edge E. Otherwise it is
+dropped and counted in WINDOW_REJECTS, because the single SRAM port is
+taken by tap reads. An engine claimed by the peak that was on the input
+ports at edge n is busy from edge n + 12 to edge n + 76.
+
+5.2 Reads and responses
+-----------------------
+
+A read request is accepted at the edge E at which its packet completes. Its
+response packet leaves on ``cfg_out`` with ``cfg_out_valid`` high for the
+whole packet, and its header word is on the port at edge E + 4. The
+response header repeats the request's header. The data follow without a
+gap, most significant word first.
+
+.. table:: Responses
+
+   ==========  ======  ==================================================
+   Request     Words   Data
+   ==========  ======  ==================================================
+   READ_REG    5       the 64-bit register value, bits 63:48 first
+   READ_HIST   513     128 bins of 64 bits each, bin 0 first
+   ==========  ======  ==================================================
+
+Only one response is in flight. A read request that completes while a
+response is going out, including at its last word, is dropped and counted
+in READS_DROPPED. Between two responses ``cfg_out_valid`` is low for at
+least one edge. A READ_REG response carries the value held at edge E. A
+READ_HIST response reads the bins one after another, so it is an exact
+snapshot only while the branch's histogram enable bit is 0.
+
+6 Register map
+==============
+
+All registers are 32 bits except the meters, which are 48 bits. A read
+returns the value zero-extended to 64 bits. Counters wrap. Each branch b
+has the registers below at address 0x10 × b + offset.
+
+.. table:: Branch registers
+
+   ======  =================  ====  ===========  =====================================
+   Offset  Name               Mode  Reset        Contents
+   ======  =================  ====  ===========  =====================================
+   0x0     CONTROL            rw    0x0000_0000  bit 0 enable, bit 1 adaptive, bit 2
+                                                 shape, bit 3 histogram enable,
+                                                 bits 7:4 interval N − 8 (values over
+                                                 8 are stored as 8)
+   0x1     AMPLITUDE          rw    0x0000_FFFF  bits 15:0 manual T_amp
+   0x2     RATIO              rw    0x0000_1000  bits 15:0 ratio, unsigned Q4.12
+   0x3     FLOOR              rw    0x0010_0000  T_pow floor in adaptive mode
+   0x4     THRESHOLD_POWER    ro    0xFFFE_0001  T_pow in use
+   0x5     THRESHOLD_AMP      ro    0x0000_FFFF  T_amp in use
+   0x6     POWER_PRE          ro    0            last completed pre-limit interval sum
+   0x7     POWER_POST         ro    0            last completed post-limit interval sum
+   0x8     PEAKS              ro    0            qualified peaks
+   0x9     PEAKS_MISSED       ro    0            peaks that found no free engine
+   0xA     SAMPLES_CLIPPED    ro    0            samples limited by the clip gain
+   ======  =================  ====  ===========  =====================================
+
+The shared registers follow.
+
+.. table:: Shared registers
+
+   =======  =================  ====  ===========  =====================================
+   Address  Name               Mode  Reset        Contents
+   =======  =================  ====  ===========  =====================================
+   0x20     IDENT              ro    see text     bits 3:0 instance, bits 7:4 ENGINES
+   0x21     PACKET_ERRORS      ro    0            dropped packets
+   0x22     WINDOW_REJECTS     ro    0            rejected window writes
+   0x23     READS_DROPPED      ro    0            read requests during a response
+   =======  =================  ====  ===========  =====================================
+
+7 Threshold
+===========
+
+Each branch uses one threshold pair (T_pow, T_amp) per sample. The pair
+that is in use when a sample is on the input ports is the pair for its
+detection, its depth and its clip, however long the sample stays in the
+pipeline.
+
+In manual mode (CONTROL bit 1 = 0) the pair is (AMPLITUDE², AMPLITUDE),
+and a write takes effect as in section 5.1. After reset the pair is
+(65,535², 65,535), so nothing is limited until software writes.
+
+In adaptive mode the pre-limit meter ends an interval after 2^N valid
+samples. N is the value in use for the first valid sample of the interval. At the end of
+interval j the threshold unit computes::
+
+   mean  = POWER_PRE(j) >> N
+   T_pow = min(2^32 − 1, max(FLOOR, (RATIO × mean) >> 12))
+   T_amp = floor(sqrt(T_pow))
+
+The pair from interval j is used from the first sample after interval
+j + 1 ends, and stays in use through interval j + 2. It is used only if the
+branch was in adaptive mode at the last sample of interval j and no write
+changed the mode bit after that sample. A switch from manual to adaptive
+keeps the manual pair until such a pair exists. A switch from adaptive to
+manual takes effect at once (section 5.1). Requests of both branches in
+one clock are served branch 0 first.
+
+Reset restarts the interval counts. A new N is latched at the start of
+the next interval, so that every interval is summed and divided with one N.
+The post-limit meter sums the output samples of the same valid input
+samples as the pre-limit meter, with the same N.
+
+8 Register update timing
+========================
+
+A read accepted at edge E returns what each register holds just before
+edge E, which includes every update made at edge E − 1 or earlier. The
+registers that follow the stream are updated at fixed edges, counted from
+the edge n at which the sample concerned was on the input ports.
+
+.. table:: Update edges
+
+   =====================  ===============================================
+   Register               Updated at
+   =====================  ===============================================
+   PEAKS, PEAKS_MISSED    n + 13, for a qualified peak at n
+   SAMPLES_CLIPPED        n + 52, for a clipped sample at n
+   POWER_PRE              n + 5, where n is the interval's last valid sample
+   POWER_POST             n + 57, for the same n
+   THRESHOLD_POWER, _AMP  hold the pair of the sample at edge E − 1
+   histogram bins         not before n + 56; a READ_HIST is exact only
+                          while the histogram is stopped
+   =====================  ===============================================
+
+Every CONTROL bit applies per sample, as in section 5.1. The histogram
+enable bit and the enable bit of a sample travel with it to the output.
