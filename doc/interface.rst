@@ -26,28 +26,28 @@ The ports are listed in the table below. Every input is synchronous to
 
 .. table:: Ports
 
-   ===================  ====  ====  =====  ==========================================
-   Port                 Dir   Bits  Edge   Use
-   ===================  ====  ====  =====  ==========================================
-   tx0_in_valid         in    1     west   branch 0 sample valid
-   tx0_in_i, tx0_in_q   in    16    west   branch 0 sample
-   cfg_in_valid         in    1     west   configuration lane framing
-   cfg_in_data          in    16    west   configuration lane word
-   cfg_instance_id      in    4     west   static strap, compared with packet headers
-   tx1_in_valid         in    1     west   branch 1 sample valid
-   tx1_in_i, tx1_in_q   in    16    west   branch 1 sample
-   tx0_out_valid        out   1     east   branch 0 sample valid
-   tx0_out_i, tx0_out_q out   16    east   branch 0 sample
-   cfg_out_valid        out   1     east   response framing
-   cfg_out_data         out   16    east   response word, 0 while cfg_out_valid is 0
-   tx1_out_valid        out   1     east   branch 1 sample valid
-   tx1_out_i, tx1_out_q out   16    east   branch 1 sample
-   clk                  in    1     north  clock, 1228.8 MHz
-   rst_n                in    1     north  synchronous reset, active low
-   scan_en              in    1     north  scan shift enable, 0 in functional mode
-   scan_in              in    16    north  scan chain inputs
-   scan_out             out   16    north  scan chain outputs
-   ===================  ====  ====  =====  ==========================================
+   ====================  ====  ====  =====  ==========================================
+   Port                  Dir   Bits  Edge   Use
+   ====================  ====  ====  =====  ==========================================
+   tx0_in_valid          in    1     west   branch 0 sample valid
+   tx0_in_i, tx0_in_q    in    16    west   branch 0 sample
+   cfg_in_valid          in    1     west   configuration lane framing
+   cfg_in_data           in    16    west   configuration lane word
+   cfg_instance_id       in    4     west   static strap, compared with packet headers
+   tx1_in_valid          in    1     west   branch 1 sample valid
+   tx1_in_i, tx1_in_q    in    16    west   branch 1 sample
+   tx0_out_valid         out   1     east   branch 0 sample valid
+   tx0_out_i, tx0_out_q  out   16    east   branch 0 sample
+   cfg_out_valid         out   1     east   response framing
+   cfg_out_data          out   16    east   response word, 0 while cfg_out_valid is 0
+   tx1_out_valid         out   1     east   branch 1 sample valid
+   tx1_out_i, tx1_out_q  out   16    east   branch 1 sample
+   clk                   in    1     north  clock, 1228.8 MHz
+   rst_n                 in    1     north  synchronous reset, active low
+   scan_en               in    1     north  scan shift enable, 0 in functional mode
+   scan_in               in    16    north  scan chain inputs
+   scan_out              out   16    north  scan chain outputs
+   ====================  ====  ====  =====  ==========================================
 
 3 Sample stream
 ===============
@@ -69,7 +69,7 @@ clip, no peak detection). The meters and the histogram keep running.
 
 ``rst_n`` is registered at the pin and reaches the logic through a tree of
 four register stages in total. Let edge k be the first edge at which
-``rst_n`` is sampled high after a reset. Then:
+``rst_n`` is sampled high after a reset. The reset timing is listed below.
 
 .. table:: Reset timing
 
@@ -80,14 +80,25 @@ four register stages in total. Let edge k be the first edge at which
    Inputs ignored                   every edge from the first low edge to k + 3
    First accepted transfer          edge k + 4, on both streams and cfg_in
    Outputs during reset             every ``*_out_valid`` and cfg_out_valid 0
+                                    from edge L + 1 to the first valid output
    First valid output               53 clocks after the first accepted sample
    ===============================  =========================================
+
+Let edge L be the first edge at which ``rst_n`` is sampled low. A sample
+on the input ports at edge n is accepted only if ``rst_n`` is high at edges
+n − 4 to n, and it leaves at edge n + 54 only if ``rst_n`` stays high at
+edges n + 1 to n + 53. The output valid registers and the input valid
+registers therefore also see ``rst_n`` straight from the pin, ahead of the
+tree. A response that is going out at edge L is cut after the word that
+is on the port at edge L.
 
 Reset returns every control register, counter, meter, state machine and
 configuration register to the value in the register map, restarts every
 interval count, leaves both branches disabled, and starts a histogram clear
 sweep of 128 clocks in each branch. Data registers of the stream are not
-reset. Samples in flight at the reset are lost.
+reset. Samples in flight at the reset are lost. The window SRAMs keep
+their contents. A packet that completes at an edge from L to k + 3 is lost
+and not counted.
 
 The packet parser samples ``cfg_in_valid`` at edge k + 3, the last ignored
 edge. A header at edge k + 4 is accepted only if ``cfg_in_valid`` was low at
@@ -121,7 +132,7 @@ header included, are:
    Code    Name          Words   Argument and payload
    ======  ============  ======  ==============================================
    0x1     WRITE_REG     3       register address, data bits 31:16, data 15:0
-   0x2     WRITE_WINDOW  3       bit 6 branch, bits 5:0 tap; bits 27:16 in
+   0x2     WRITE_WINDOW  3       bit 6 branch, bits 5:0 tap. Bits 27:16 in
                                  word 1 bits 11:0, bits 15:0 in word 2
    0x3     READ_REG      1       register address
    0x4     READ_HIST     1       bit 0 branch
@@ -160,7 +171,7 @@ A read request is accepted at the edge E at which its packet completes. Its
 response packet leaves on ``cfg_out`` with ``cfg_out_valid`` high for the
 whole packet, and its header word is on the port at edge E + 4. The
 response header repeats the request's header. The data follow without a
-gap, most significant word first.
+gap, most significant word first. The two responses are listed below.
 
 .. table:: Responses
 
@@ -171,18 +182,26 @@ gap, most significant word first.
    READ_HIST   513     128 bins of 64 bits each, bin 0 first
    ==========  ======  ==================================================
 
-Only one response is in flight. A read request that completes while a
-response is going out, including at its last word, is dropped and counted
-in READS_DROPPED. Between two responses ``cfg_out_valid`` is low for at
+Only one response is in flight. A response of W words accepted at edge E
+occupies the lane from edge E + 1 to edge E + 3 + W, and a read request
+that completes in that time is dropped and counted in READS_DROPPED. A
+read of an unmapped address counts in PACKET_ERRORS instead, even then. Between two responses ``cfg_out_valid`` is low for at
 least one edge. A READ_REG response carries the value held at edge E. A
 READ_HIST response reads the bins one after another, so it is an exact
 snapshot only while the branch's histogram enable bit is 0.
+
+A CLEAR_HIST accepted at edge E zeroes every bin of the branch. Bins read
+as 0 from edge E + 1, while a sweep of 128 clocks clears the SRAM behind
+them. The same holds after reset from edge L. Samples counted during a
+sweep, and a READ_HIST or CLEAR_HIST within 64 edges of a counted sample,
+have no defined outcome beyond the rule of section 8.
 
 6 Register map
 ==============
 
 All registers are 32 bits except the meters, which are 48 bits. A read
-returns the value zero-extended to 64 bits. Counters wrap. Each branch b
+returns the value zero-extended to 64 bits. Bits that the tables do not
+list read as 0 and ignore writes. Counters wrap. Each branch b
 has the registers below at address 0x10 × b + offset.
 
 .. table:: Branch registers
@@ -232,17 +251,21 @@ and a write takes effect as in section 5.1. After reset the pair is
 (65,535², 65,535), so nothing is limited until software writes.
 
 In adaptive mode the pre-limit meter ends an interval after 2^N valid
-samples. N is the value in use for the first valid sample of the interval. At the end of
-interval j the threshold unit computes::
+samples. N is the value in use for the first valid sample of the
+interval. At the end of interval j the threshold unit computes::
 
    mean  = POWER_PRE(j) >> N
    T_pow = min(2^32 − 1, max(FLOOR, (RATIO × mean) >> 12))
    T_amp = floor(sqrt(T_pow))
 
+RATIO and FLOOR are the values in use for the last sample of interval j.
+
 The pair from interval j is used from the first sample after interval
 j + 1 ends, and stays in use through interval j + 2. It is used only if the
-branch was in adaptive mode at the last sample of interval j and no write
-changed the mode bit after that sample. A switch from manual to adaptive
+branch was in adaptive mode at the last sample of interval j and the mode
+bit in use did not change from that sample up to the edge at which the
+pair would apply. The pair applies at the edge after the last sample of
+interval j + 1. A switch from manual to adaptive
 keeps the manual pair until such a pair exists. A switch from adaptive to
 manual takes effect at once (section 5.1). Requests of both branches in
 one clock are served branch 0 first.
@@ -270,8 +293,8 @@ the edge n at which the sample concerned was on the input ports.
    POWER_PRE              n + 5, where n is the interval's last valid sample
    POWER_POST             n + 57, for the same n
    THRESHOLD_POWER, _AMP  hold the pair of the sample at edge E − 1
-   histogram bins         not before n + 56; a READ_HIST is exact only
-                          while the histogram is stopped
+   histogram bins         not before n + 56, and see section 5.2 for
+                          READ_HIST
    =====================  ===============================================
 
 Every CONTROL bit applies per sample, as in section 5.1. The histogram

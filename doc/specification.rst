@@ -1,0 +1,617 @@
+.. ------------------------------------------------------------------
+.. specification.rst : design, floorplan and budgets of the cfr macro
+.. ------------------------------------------------------------------
+
+=============================
+Martingale-CFR specification
+=============================
+
+1 Design
+========
+
+Martingale-CFR is a transmit crest-factor reducer for the front end of a
+32T32R radio unit. It is hardened as one flat ASAP7 macro, whose level and
+top module are both ``cfr``. The chip places 16 copies in a column. Each
+copy serves two transmit branches between the interpolator on its west side
+and the DAC framer on its east side, takes one complex sample per branch at
+every edge of the 1228.8 MHz clock, and returns it 53 clocks later.
+
+Peaks whose power exceeds a threshold are cancelled by raised-cosine gain
+dips. Each dip comes from a window engine that scales a stored window by
+the depth of the peak. A peak that finds no free engine is left to a hard
+clip at the threshold, which keeps the phase of the sample and is counted.
+Meters, histograms and an adaptive threshold complete the branch.
+
+The macro contains about 52,000 standard cells and eight SRAM macros of
+the ASAP7 platform. There are six fakeram7_64x28 window memories (three
+engines per branch) and two fakeram7_128x64 histogram memories (one per
+branch). The number of engines per branch is the parameter ``ENGINES`` in
+``cfr_pkg``. It may be 2 to 4 and is 3 unless section 7.2 decides
+otherwise.
+
+The macro is not partitioned. Its cells route flat in one run of the
+flow, and a flat design gives both branches one latency by construction.
+
+The ports, reset timing, packets, registers and threshold rules are given
+in the interface specification. Every operation on data is defined bit for
+bit in the data path arithmetic. This document does not repeat them.
+
+2 Data path
+===========
+
+One branch is the module ``cfr_branch``, instantiated twice with no
+parameter override. Every stage advances at every edge, so the latency is
+fixed by the structure and does not depend on data, configuration or
+traffic.
+
+2.1 Stage budget
+----------------
+
+The budget below counts edges after the input register captures sample n
+(edge 0). The peak path computes the depth of a peak and starts its window,
+while the sample itself waits in the delay line for the tap at the centre
+of its window.
+
+.. table:: Stage budget of one branch
+
+   ==========================================  ======  =============
+   Step                                        Clocks  Ready at edge
+   ==========================================  ======  =============
+   Input register                              0       0
+   Power p = I² + Q²                           2       2
+   Local maximum, waits for p[n + 1]           2       4
+   Normalise p and look up the seed            2       4
+   Newton step                                 5       9
+   Clip gain r and depth d                     2       11
+   Claim engine, register SRAM address         1       12
+   SRAM read, data register captures rd_out    2       14
+   Product d × w[t] and gain g                 2       16
+   Minimum of the active gains                 1       17
+   Half window, tap 32 reaches sample n        32      49
+   Gain multiply                               2       51
+   Round half up and saturate                  1       52
+   Output register                             1       53
+   ==========================================  ======  =============
+
+The seed lookup runs in parallel with the local maximum, from edge 2. The
+SRAM is synchronous, so a read costs two edges. The address is registered
+at edge 12, the macro samples it at edge 13, and the data register captures
+``rd_out`` at edge 14.
+
+Tap t of a window lands on sample n − 32 + t. Tap 0 of the window of peak n
+leaves the minimum at edge 17, so tap 32 leaves it at edge 49, where it
+must meet sample n. The sample delay line therefore has 49 stages, and the
+clip gain r, which is ready at edge 11, is delayed by 38 stages so that it
+joins the minimum at edge 49 as well. The output register is loaded at edge
+53, which is the latency. Seven clocks remain under the limit of 60. They
+may be spent only on retiming that placed timing asks for, and every
+branch and instance must keep one latency.
+
+3 Units
+=======
+
+Every unit below is one module in one file. SRAMs and clock gates are
+placed behind wrappers.
+
+3.1 Power
+---------
+
+``cfr_power`` forms p = I² + Q² for every sample in two stages. A sample
+with valid low has been forced to zero at the input register, so it enters
+the detector and the meters as zero power.
+
+3.2 Peak detector
+-----------------
+
+``cfr_peak_detect`` applies the peak rule of the data path arithmetic,
+section 2, one sample after p arrives, because the rule needs p[n + 1].
+The threshold pair of each sample is captured with it at the input
+register and carried through the detector and the reciprocal square root
+to edge 11. From there the clip gain r carries its effect to the output.
+
+3.3 Reciprocal square root
+--------------------------
+
+``cfr_rsqrt`` computes r and d for every sample, as in the data path
+arithmetic, section 3. Normalisation and the 48-entry seed table take two
+stages. The Newton step contains three multiplies in a chain and takes five
+stages. The product T_amp × y1, the shift and the limit to 1.0 take the
+last two.
+
+3.4 Engine allocation
+---------------------
+
+``cfr_engine_alloc`` claims the lowest-numbered free engine in the clock in
+which the depth of a qualified peak is ready (edge 12). It works from
+registered free flags. This is sufficient because two peaks are at least
+two samples apart, so a claim has updated the flags before the next peak
+can ask. A peak with no free engine increments PEAKS_MISSED and claims
+nothing.
+
+3.5 Window engines
+------------------
+
+There are ``ENGINES`` instances of ``cfr_window_engine`` per branch, each
+with its own ``cfr_window_ram`` (fakeram7_64x28). The claim stores the depth
+and the shape bit of the peak. A 6-bit tap counter then reads words 0 to 63,
+one per clock, and the engine forms one gain per tap (data path
+arithmetic, section 4). The shape bit is held for all 64 taps, so a write
+to CONTROL during a window does not change it.
+
+The depth travels with each tap through the multiply stages. The engine is
+free again in the clock after its tap 63 read, and a new claim at that
+clock cannot change a gain that is still being multiplied.
+
+All engines of a branch hold identical SRAM contents. A window write is
+accepted only while the branch is disabled and its engines are idle
+(interface specification, section 5.1), because the single port of each
+SRAM is otherwise taken by tap reads.
+
+3.6 Gain combiner
+-----------------
+
+``cfr_gain_combine`` takes the minimum of the active engine gains and the
+clip gain r of the sample, and multiplies it into the delayed I and Q
+(data path arithmetic, section 5). The clip is a gain because
+``clip(x · g) = x · min(g, T/|x|)`` in exact arithmetic. The magnitude is
+therefore limited to T and the phase is kept, and a peak that found no
+engine leaves at T. The product is rounded once, after the minimum.
+
+3.7 Delay lines
+---------------
+
+``cfr_delay_line`` holds the valid bit, I and Q (33 bits) for 49 stages and
+r (16 bits) for 38 stages, as derived in section 2.1. The enable and
+histogram enable bits of each sample travel with it. The data flops have no
+reset. The valid flops are reset.
+
+3.8 Meters
+----------
+
+Each branch has two instances of ``cfr_power_meter``, one on p before the
+limit and one on p_y after it (data path arithmetic, section 6). An
+interval holds at most 2^16 samples of at most 2^31, so the sum is below
+2^47 and the 48-bit accumulator never overflows. The interval length N is
+latched at the first valid sample of each interval and passed to the
+threshold unit with the sum, so that every interval is summed and divided
+with one N.
+
+3.9 Histogram
+-------------
+
+``cfr_histogram`` sorts the post-limit power into 128 bins (data path
+arithmetic, section 7). The platform offers only a single-port
+fakeram7_128x64, which performs one read or one write per clock, so a
+read, increment and write of the SRAM at every sample cannot be built.
+Each 64-bit count is therefore split into three parts:
+
+- an 8-bit low counter per bin in flops, which takes the increment of every
+  sample
+- a 2-bit pending count per bin in flops, which is raised by the carry out
+  of the low counter
+- the high part in the SRAM, a multiple of 256
+
+A flush unit adds 256 times the pending count of a bin to its SRAM word by
+a read, an add and a write. The pending count is taken when the flush is
+granted and cleared in the same clock, so carries that arrive during the
+flush are kept for the next one. A bin whose flush is in flight is not
+granted again until its write is done. A readback returns the SRAM word
+plus 256 times the pending count plus the low counter, including any
+amount still in flight, as of the clock in which it issues the read.
+
+The flush unit serves pending bins in cyclic order of bin number, starting
+after the bin it served last. The SRAM port is given to a readback first,
+then to flush reads and writes, then to the clear sweep. The sweep writes
+zero to all 128 words after reset and after CLEAR_HIST, and clears every
+low and pending counter when it starts. No flush is granted while the
+sweep runs. A bin that the sweep has not yet reached reads as zero.
+
+3.9.1 Pending count bound
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No pending count exceeds 2 for any input sequence, so the 2-bit count
+never overflows. The argument follows.
+
+A bin increments on at most one sample per clock, so a second carry of one
+bin follows its first by at least 256 clocks and a third by at least 512.
+A flush uses the port for two clocks, one read and one write. A running
+READ_HIST reads one bin every four clocks (513 words for 128 bins), which
+leaves three port clocks in four for flushes. At most 128 bins can be
+pending, and in cyclic order a pending bin waits for at most 127 other
+flushes. It is therefore served within 128 × 2 × 4/3 ≈ 342 clocks, plus the
+few clocks of the read pipeline, which is less than 512. Its pending count
+has reached at most 2 when the flush captures it.
+
+The clear sweep takes at most 128 × 4/3 ≈ 171 clocks when a READ_HIST
+shares the port. All counters start from zero, so no bin can carry within
+256 clocks and holding the flushes during the sweep loses no carry. The
+reset of every gated group
+(section 4.1) ensures that the low and pending counters start from known
+values.
+
+The worst case sets every low counter to 255, hits all 128 bins in 128
+consecutive clocks while a READ_HIST runs, and then sends 256 more samples
+to the bin that the cyclic order serves last. The histogram run of the test
+plan drives this case on a disabled branch, whose samples pass unchanged.
+
+3.10 Configuration handler
+--------------------------
+
+``cfr_config`` serves both branches and is placed in the centre band.
+It parses packets from ``cfg_in`` (interface specification, sections 4 and
+5), holds every write until its packet completes, and commits it at the
+edge at which ``cfg_in_valid`` falls. A window write goes to every SRAM of
+the target branch in the same clock.
+
+A read captures the register value in the clock in which the request is
+accepted. Only one response is sent at a time, and the response serialiser
+drives ``cfg_out_data`` to zero between packets.
+
+3.11 Threshold unit
+-------------------
+
+``cfr_threshold`` serves both branches and computes the adaptive
+threshold pair of the interface specification, section 7. The division by
+2^N is a shift by the N that came with the sum. The ratio product is
+saturated and compared with FLOOR, and T_amp is found by a sequential
+square root with one register per result bit, 16 steps in all. A request
+takes about 20 clocks. The requests of both branches in one clock are held
+and served one after the other, branch 0 first, so both are done well
+within the shortest interval of 256 samples. In manual mode T_pow is
+formed from AMPLITUDE by a registered 16 × 16 multiply.
+
+4 Clocking, reset and test
+==========================
+
+There is one clock, ``clk``, and no clock domain crossing. Functional mode
+``func`` runs it at 813.8 ps with ``scan_en`` held at 0. Shift mode
+``shift`` runs it at 10 ns with ``scan_en`` free, so that both the enable
+paths and the shift paths are timed.
+
+4.1 Clock gating
+----------------
+
+Every clock gate is a ``cfr_clock_gate``, the wrapper of the ASAP7
+integrated clock gate. Its test enable is driven by ``scan_en`` so that
+every gated flop shifts. The enable of every gate includes the local reset.
+Without it, a gated group receives no clock during reset and leaves reset
+with random contents.
+
+The gated groups are listed below. The stream pipeline and the delay lines
+run without a gate.
+
+.. table:: Gated groups
+
+   ===================================  ==============================================
+   Group                                Enable, besides the local reset
+   ===================================  ==============================================
+   Each window engine                   claim, busy, or window write to its branch
+   Each group of 16 histogram bins      a sample in one of its bins, or clear sweep
+   Meters of a branch                   valid sample, or interval end
+   Configuration registers              committed write
+   Threshold unit                       pending request, busy, or manual write
+   ===================================  ==============================================
+
+4.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is registered at the pin and
+reaches the control flops through a pipelined tree of four register stages
+in total. It resets valid bits, counters, state machines and configuration
+registers, and no data flop. The shortest pulse is the tree depth plus two
+clocks. The pulse length, the edges at which inputs are ignored, the first
+accepted transfer and the state after reset are given in the interface
+specification, section 4.
+
+The macro has one clock domain, so ``rst_n`` resets all of it and there is
+no partial reset.
+
+4.3 Scan
+--------
+
+The macro has full scan in 16 chains of about 660 flops each. Flops are
+replaced by scan flops after synthesis and the chains are stitched in
+placement order by a script on the placed database. The ASAP7 scan flop
+has only a QN output, so every stage of a chain inverts. A bit shifted
+through an odd number of flops arrives inverted, and the scan shift
+simulation expects it so. The SRAMs are not part of any chain.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline follows from the cell area of the first synthesis. The area of
+standard cells and SRAMs divided by the core area is 54%, and the core is
+1.4 times as wide as it is tall. Both figures are fixed at RTL freeze. The
+estimate below uses the planned cell count.
+
+.. table:: Outline estimate
+
+   ===========================================  ====================
+   Item                                         Value
+   ===========================================  ====================
+   Standard cells, about 52,000                 9,000 µm²
+   Six fakeram7_64x28, 14.63 × 6.00 µm each     527 µm²
+   Two fakeram7_128x64, 16.72 × 21.60 µm each   722 µm²
+   Core area at 54%                             18,980 µm²
+   Core width × height at 1.4:1                 163.0 × 116.4 µm
+   ===========================================  ====================
+
+The floorplan script computes the outline from the synthesised area by
+this rule. The coordinates in the rest of this section are for the
+estimated outline.
+
+5.2 Branches and centre band
+----------------------------
+
+Data flows from west to east. Branch 0 fills the north half and branch 1
+the south half, as its mirror image about the horizontal centre line. Each
+half contains, from west to east, the input registers, power, detector and
+reciprocal square root, then the engines, then the gain combiner, clip and
+output registers, with the meters and histogram logic around the histogram
+SRAM. Input registers are placed at the west edge and output registers at
+the east edge.
+
+A band about 5 µm high along the horizontal centre line holds the
+configuration handler and the threshold unit (about 2,500 cells at the
+core utilisation). The band runs the full width, because ``cfg_in``
+enters at the west edge and ``cfg_out`` leaves at the east edge.
+
+5.3 SRAMs
+---------
+
+The SRAMs sit flush with the outer edge of their branch, the north edge for
+branch 0 and the south edge for branch 1. The fakeram7 pins are on one
+vertical edge on M4, which faces west in R0. The macros are therefore only
+mirrored (R0, MY, MX, R180) and never rotated, with the pin edge toward the
+logic that uses it.
+
+The window SRAMs of a branch form one row across the middle third,
+divided by a gap of 10 µm at the centre of the edge. The north gap holds
+the ``clk`` pin and the clock root buffer, and the south gap is kept for
+symmetry. The first half of the engines (rounded up) lie west of the gap
+and the rest east of it. On each side the SRAM next to the gap has its pins
+toward the gap and the outer SRAM is placed back to back with it. The
+histogram SRAM lies in the east third with its pins toward the west, at
+least 15 µm from the east edge so that the east pins beside it stay
+reachable.
+
+The placement for ``ENGINES`` = 3 is given in the table below.
+
+.. table:: SRAM placement at the estimated outline
+
+   ================  =========  =========  ===============  ============
+   SRAM              Branch 0   Branch 1   x range (µm)     Pins face
+   ================  =========  =========  ===============  ============
+   Engine 0 window   R0         MX         47.2 to 61.9     west
+   Engine 1 window   MY         R180       61.9 to 76.5     east, gap
+   Engine 2 window   R0         MX         86.5 to 101.1    west, gap
+   Histogram         R0         MX         131.3 to 148.0   west
+   ================  =========  =========  ===============  ============
+
+Every SRAM has a placement halo of 2 µm, except on the side that touches
+the core edge or a neighbouring SRAM.
+
+5.4 Pins
+--------
+
+Both side edges use one grid of 87 pin slots, so that every east pin has
+the offset and the layer of its west counterpart (``tx0_in_i[5]`` and
+``tx0_out_i[5]``) and every branch bus runs straight across the column.
+The slot pitch is 1.152 µm. This is 24 M4 tracks and 18 M6 tracks, and 87
+slots span 99.1 µm, centred on the edge with about 8.6 µm to spare at each
+end. Slots alternate between M4 and M6, starting with M4 at the north end.
+
+The groups are assigned to slots as in the table below, counted from the
+north end.
+
+.. table:: Side pin slots
+
+   ========  ======================================  ====================================
+   Slots     West edge                               East edge
+   ========  ======================================  ====================================
+   0 to 32   tx0_in_valid, tx0_in_i, tx0_in_q        tx0_out_valid, tx0_out_i, tx0_out_q
+   33 to 49  cfg_in_valid, cfg_in_data               cfg_out_valid, cfg_out_data
+   50 to 53  cfg_instance_id                         empty
+   54 to 86  tx1_in_valid, tx1_in_i, tx1_in_q        tx1_out_valid, tx1_out_i, tx1_out_q
+   ========  ======================================  ====================================
+
+The configuration lanes occupy the middle of the edge, next to the centre
+band. The pin-order file gives the slot of every bit.
+
+The north pins are on M5. ``clk`` is in the centre gap of the SRAM row.
+``scan_in`` is placed west of the window SRAMs, and ``scan_out``,
+``rst_n`` and ``scan_en`` between the window SRAMs and the histogram SRAM,
+clear of every halo.
+
+5.5 Power grid
+--------------
+
+The grid is listed by layer below. M8 and M9 belong to the chip and are not
+used by the macro.
+
+.. table:: Power grid
+
+   ======  ==========  ===========================================  ==========
+   Layer   Direction   Use                                          Pitch
+   ======  ==========  ===========================================  ==========
+   M1, M2  horizontal  followpins along the rows                    0.54 µm
+   M5      vertical    core straps, VDD and VSS pair                5.4 µm
+   M6      horizontal  core straps, VDD and VSS pair                5.4 µm
+   M7      vertical    macro supply pins, one VDD and one VSS       10.752 µm
+   ======  ==========  ===========================================  ==========
+
+The chip reserves one third of the M7 tracks across the macro for array
+wiring. The macro divides its width into periods of 168 M7 tracks
+(10.752 µm at the 0.064 µm pitch), counted from the west edge, and leaves
+the first 56 tracks (3.584 µm) of every period free of every shape,
+signal or supply. A partial period at the east edge is reserved up to
+56 tracks as well, which keeps the reserved share at one third or more
+for any width. The VDD strap is placed in the middle third of each period
+and the VSS strap in the last third. The reserved bands carry a routing
+blockage during the flow and are free of obstruction in the LEF. The
+macro routes signals on M1 to M7.
+
+The static IR drop is limited to 2% of the supply per rail, which is
+12.6 mV at 0.63 V. The analysis feeds each rail only at the points where
+the chip's M8 straps, taken at a pitch of 10 µm per net, cross the M7
+pins, and counts 2 mW per fakeram7_64x28 and 5 mW per fakeram7_128x64. The
+integration notes state the assumed M8 pitch for the chip.
+
+5.6 Clock tree
+--------------
+
+The clock tree is built from the ``clk`` pin at the north centre, with the
+root buffer in the centre gap of the SRAM row. It uses LVT buffers, and
+clock wires are estimated with the RC of M5. The insertion delay must be
+at most 350 ps at SS and the skew at most 80 ps, measured at every register
+and SRAM clock pin. The SRAM clock pins are joined to the register tree
+after the tree is built.
+
+LVT is the main threshold voltage of the design. SLVT cells may be used
+for timing repair up to 25% of the cell count.
+
+6 Timing budget
+===============
+
+6.1 Register to register
+------------------------
+
+The period is 813.8 ps at SS (0.63 V, 100 °C) with 25 ps of setup
+uncertainty, 8 ps of hold uncertainty and 5% OCV. The cell and wire delay
+that one stage may use is derived below.
+
+.. table:: Stage delay budget at SS
+
+   ==============================================  ========
+   Item                                            ps
+   ==============================================  ========
+   Clock period                                    813.8
+   Setup uncertainty                               −25.0
+   Skew allowance                                  −80.0
+   Clock to QN of the launching flop               −78.0
+   Setup of the capturing flop                     −25.0
+   OCV derate, 5% of the period                    −40.7
+   Left for cell and wire delay                    565.1
+   ==============================================  ========
+
+Every unit is pipelined to about 560 ps of cell and wire delay at SS. No
+path is multicycle and there are no false paths in functional mode.
+
+6.2 Ports
+---------
+
+An input has 330 ps outside the macro and an output 370 ps. Port budgets
+are counted from the mean clock arrival at the macro's registers, which the
+chip's balanced tree aligns with the registers of the interpolator and the
+framer, so half the skew allowance applies. The budgets inside the macro
+are derived below.
+
+.. table:: Port budgets at SS
+
+   ==========================================  ===========  ============
+   Item                                        Input (ps)   Output (ps)
+   ==========================================  ===========  ============
+   Clock period                                813.8        813.8
+   Delay outside the macro                     −330.0       −370.0
+   Setup uncertainty                           −25.0        −25.0
+   Half the skew allowance                     −40.0        −40.0
+   Setup of the port register                  −25.0        0.0
+   Clock to QN of the port register            0.0          −78.0
+   OCV derate, 5% of the period                −40.7        −40.7
+   Left for pin wire and buffers               353.1        260.1
+   ==========================================  ===========  ============
+
+Every input is captured by a register at the west edge and every output
+leaves from a register at the east edge, with no logic between the pin and
+the register.
+
+6.3 SRAM read
+-------------
+
+A window SRAM read takes 218 ps from clock to ``rd_out`` at the macro pin.
+The fakeram Liberty model is a typical-only abstract, so this figure and
+every SRAM timing figure at SS or FF is an estimate. The constraints derate
+the SRAM arcs by 10% instead of 5% to cover the missing corners. The
+capture register must be placed within a few microns of the pins. The read
+path is then about 300 ps, well inside the stage budget, and the rest of
+the stage is left unused rather than filled with logic.
+
+7 Size
+======
+
+7.1 Estimate
+------------
+
+The cell count of one branch is estimated in the table below.
+
+.. table:: Cell estimate per branch
+
+   ===============================================  ========
+   Unit                                             Cells
+   ===============================================  ========
+   Input registers and power                        1,700
+   Peak detector and reciprocal square root         6,000
+   Window engines, 3 × 2,400                        7,200
+   Gain combiner                                    3,000
+   Delay lines (flops)                              2,300
+   Meters                                           1,800
+   Histogram                                        5,000
+   Total per branch                                 27,000
+   ===============================================  ========
+
+Two branches and about 2,500 cells common to both give about 56,500 cells,
+of which about 10,500 are flops. These figures are estimates until the
+first synthesis count below is recorded.
+
+7.2 Engine count
+----------------
+
+``ENGINES`` is set at the first synthesis to come nearest the planned size
+of about 52,000 cells and exactly eight SRAMs. Only ``ENGINES`` = 3 gives
+eight SRAMs, so 3 is kept unless its logic-cell count is more than one
+engine step (4,800 cells, two branches of 2,400) away from 52,000. The
+count excludes buffers, because the engine step of 2,400 cells is counted
+without them. A count above 56,800 selects 2 and a count below 47,200
+selects 4.
+
+The first synthesis count and the resulting choice are recorded below.
+
+.. table:: Engine count at the first synthesis
+
+   ==========================================================  ============
+   Item                                                        Value
+   ==========================================================  ============
+   Logic cells at ``ENGINES`` = 3, buffers excluded
+   ``ENGINES`` chosen
+   ==========================================================  ============
+
+8 Verification
+==============
+
+A bit-exact Python model of the branch and the configuration handler comes
+before the RTL. It writes stimulus and expected outputs into
+``tests/cases/``. The self-checking SystemVerilog testbench reads them and
+checks every output sample, counter and response against the model. Every
+run prints ``FIGURE latency_clocks``, and a sustained OFDM-like workload
+also prints ``FIGURE throughput_gsps`` and gives the switching activity for
+power. The runs and what each covers are defined in the Martingale-CFR test
+plan.
+
+Sign-off is ``signoff run signoff/cfr.toml`` against the limits in
+``signoff/cfr.limits.toml``. The project's own scripts cover the targets
+that sign-off does not measure:
+
+- the SLVT share, utilisation and aspect ratio
+- clock insertion delay and skew
+- Liberty slack against extracted port slack at SS, TT and FF, within 10 ps
+- a scan shift simulation through all 16 chains
+- a four-state reset simulation in Icarus, in which no control output is
+  unknown after reset
+- the floorplan check of pin sides, offsets, layers, halos and macro
+  orientation
+
+None of these has been run at the time of writing. Results are recorded in
+the run records in ``runs/``.

@@ -1,0 +1,256 @@
+.. ------------------------------------------------------------------
+.. verification.rst : test plan of the cfr macro
+.. ------------------------------------------------------------------
+
+=================================
+Martingale-CFR verification plan
+=================================
+
+1 Method
+========
+
+The macro is verified against a bit-exact, cycle-based Python model
+(``model/cfr_model.py``) that follows the interface and arithmetic
+specifications (Martingale-CFR interface, Martingale-CFR data path
+arithmetic). The model takes one stimulus row per clock edge, exactly as the
+testbench applies it, and returns the values on the output ports at the next
+edge. It keeps every stream sample, engine claim, interval and response in
+plain Python integers, so that each expected value can be traced back to a
+rule of the specification.
+
+``model/generate_cases.py`` builds every run from fixed seeds, runs the model
+and writes the case files into ``tests/cases/<run>/``. The files are
+committed. Running the generator twice gives identical files, and
+``python3 model/cfr_model.py tests/cases/*`` replays every committed stimulus
+through the model and fails on any difference or unreadable file. The
+generator also asserts, for each run, that the stimulus reaches the situation
+it was written for (for example that a peak missed its engine), so that a
+change of the model cannot silently hollow out a run.
+
+``python3 model/test_model.py`` checks hand-computed values of the seed table,
+the clip gain of the DR-1 sample, rounding, the bin index at every step
+constant, the saturated threshold and the response and latency timing.
+
+The model refuses to produce expectations where the specification leaves the
+outcome open. A READ_HIST or CLEAR_HIST within 64 edges of a histogram count,
+a count during a readback of the same branch or within 200 edges after a
+clear, a claim before the window is loaded, and a reset pulse shorter than
+6 edges all stop the generator with an error.
+
+2 Runs
+======
+
+Each run is selected with ``+test=NAME``. Every run starts with ``rst_n`` low
+for 10 edges, loads both shapes into every window SRAM with 128 WRITE_WINDOW
+packets while the branches are disabled, and ends with at least 130 edges of
+quiet streams followed by a read of all 26 registers. Runs in which a
+histogram counted also read that histogram at the end. Shape 0 is a raised
+cosine of 64 taps with tap 32 = 8192, and shape 1 is a raised cosine 32 taps
+wide with the same centre.
+
+The runs are listed in the table below.
+
+.. table:: Runs
+
+   =================  ========  =======  ======================================================
+   Run                Instance  Edges    Content
+   =================  ========  =======  ======================================================
+   workload           0         21,988   OFDM-like traffic on both branches, valid at every
+                                         edge for 20,000 edges, adaptive threshold at ratio
+                                         2.5, histograms on, about 570 peaks and 90 missed per
+                                         branch. Measures throughput and gives the activity.
+   isolated_peak      3         3,870    Isolated pulses on a weak tone, both shapes.
+                                         Peaks 64, 63 and 65 samples apart.
+   engine_exhaustion  6         3,788    Clusters of four and more peaks within 64 samples.
+                                         The missed sample is (20000, 20000) at T_amp 16384.
+   threshold_adapt    1         5,608    Silence then noise with FLOOR 4,000,000, full-scale
+                                         tone at ratio 4.5, N changes, valid gap at an
+                                         interval end.
+   mode_switch        2         6,166    Adaptive start from the reset pair, switches both
+                                         ways, a discarded pair, reset in traffic with a
+                                         write in the first accepted edge.
+   packets            5         3,345    Resets in a window-load stream and in a register
+                                         write, foreign packets, every error class.
+   readback           9         3,566    Reads at update edges, overlapping requests, every
+                                         register, masked and limited writes.
+   histogram          15        38,048   Worst case of the split bin counters on branch 0,
+                                         sweep of every bin edge on branch 1, clear.
+   shapes             10        3,662    Shape change inside a window, window writes against
+                                         the busy and enable rules.
+   reset_traffic      12        5,588    Three resets in traffic on both streams and the
+                                         configuration lane, shortest pulse.
+   corners            7         4,980    Half-LSB products, -32768, thresholds 0 and 1,
+                                         disabled branch with extremes and valid gaps.
+   =================  ========  =======  ======================================================
+
+The runs add up to 100,609 edges and 4.7 MB of case files.
+
+3 Coverage of the design review
+===============================
+
+Every finding of the design review (Martingale-CFR design review) is listed
+below with the run that covers it. Findings about timing, size, floorplan
+and power are checked by the flow, not by these runs.
+
+.. table:: Design review findings
+
+   =====  ==========================================================================
+   ID     Covered by
+   =====  ==========================================================================
+   DR-1   engine_exhaustion: the missed peak (20000, 20000) leaves as (11585, 11585),
+          0.4 LSB under T_amp = 16384. SAMPLES_CLIPPED and PEAKS_MISSED are read
+          back. workload misses peaks under load.
+   DR-2   isolated_peak: the generator asserts that the smallest gain of each
+          isolated window falls on the peak sample, and the bench checks every
+          output bit-exactly.
+   DR-3   reset_traffic: a READ_REG and a READ_HIST at the first accepted edge
+          after a reset return zeros. The four-state reset simulation covers the
+          rest.
+   DR-4   threshold_adapt: silence then signal with FLOOR, full-scale tone at
+          ratio 4.5 (T_pow 0xFFFFFFFF, T_amp 65535). mode_switch: AMPLITUDE
+          written in the first accepted edge after reset and in use two edges
+          after its packet ends.
+   DR-5   packets: reset in the second word of a register write and in a
+          window-load packet in the middle of a stream, a packet across the end
+          of reset, truncated and over-long packets, foreign packets back to back
+          and a 130-word foreign packet whose words look like headers.
+   DR-6   First synthesis, recorded in the specification.
+   DR-7   Placed timing.
+   DR-8   isolated_peak: peaks exactly 64 samples apart reuse engine 0
+          with different depths.
+   DR-9   histogram: both sides of each of the 127 bin edges, p_y = 0 and
+          p_y = 2^31, on a disabled branch so that p_y is the input power.
+   DR-10  threshold_adapt: both branches end their first six intervals on the
+          same edge with equal N.
+   DR-11  readback: requests during a READ_HIST, at its last word and one edge
+          after the last word of a READ_REG, and meter reads at the interval end
+          and update edges.
+   DR-12  Floorplan check script.
+   DR-13  IR drop analysis.
+   =====  ==========================================================================
+
+The five rules below are shown by the runs named in the table.
+
+.. table:: Additional rules
+
+   ====  ==========================================================  ===============
+   Case  Rule                                                        Run
+   ====  ==========================================================  ===============
+   1     Adaptive mode keeps the pair in use, starting from the      mode_switch,
+         reset pair, until a pair computed while adaptive applies    threshold_adapt
+   2     A window load truncated after its first data word leaves    packets
+         the word unchanged
+   3     A header at k + 4 is taken only if cfg_in_valid was low     packets
+         at k + 3, otherwise the packet is skipped
+   4     Each interval uses the N in use at its first valid sample,  threshold_adapt
+         also while the other branch's root is pending
+   5     The shape bit is latched at the claim for all 64 taps       shapes
+   ====  ==========================================================  ===============
+
+4 Timing rules of the model
+===========================
+
+The model applies the specification as summarised here. Edge k is the first
+edge with ``rst_n`` high after a reset whose first low edge is L, and E is the
+edge at which a packet ends.
+
+.. table:: Timing rules
+
+   ==========================  ===================================================
+   Item                        Rule
+   ==========================  ===================================================
+   Sample accepted at n        in_valid high and rst_n high at every edge n-4 to n
+   Sample on outputs           at edge n + 54, if rst_n is high at every edge
+                               n + 1 to n + 53, otherwise the sample is lost
+   Response word               on the port at edge e if rst_n is high at every
+                               edge from its header edge - 4 to e - 1, so a
+                               response in flight is cut after the word at L
+   Parser after reset          state taken from cfg_in_valid at k + 3, a skip is
+                               not counted
+   Packet end                  only at an accepted edge, so a packet that ends
+                               at an edge from L to k + 3 is lost
+   Register write              in use for samples from E + 2
+   Window write check          enable in use at every edge E - 12 to E is 0 and
+                               no engine claimed at n has n + 12 <= E <= n + 76
+   Read value                  state before edge E, thresholds of sample E - 1
+   Response                    header at E + 4, busy for requests up to E + 3 + W
+                               (W words), later requests are accepted
+   PACKET_ERRORS               header edge for an unknown opcode, low edge for a
+                               short packet, edge h + L for a long one, E for an
+                               address error
+   PEAKS, PEAKS_MISSED         edge n + 13
+   SAMPLES_CLIPPED             edge m + 52
+   POWER_PRE, POWER_POST       edges n + 5 and n + 57 for the last sample n
+   Histogram bin               edge m + 56
+   Adapted pair of interval j  computed with RATIO and FLOOR in use at its last
+                               sample, in use from the edge after the last sample
+                               of interval j + 1
+   ==========================  ===================================================
+
+5 Decisions beyond the specification
+====================================
+
+The model fixes the points below, which the specification leaves open. The
+runs depend on the ones marked checked.
+
+- Outputs stop with the first edge that samples ``rst_n`` low, as given in
+  section 4. A response cut by a reset is listed with the number of words
+  that left (checked in reset_traffic).
+- A packet whose end falls on an ignored edge is lost. The runs keep the
+  lane low at such edges, so this is not checked.
+- An adapted pair is discarded when the mode bit in use changes at any edge
+  after the last sample of its interval, up to and including the edge at
+  which it would apply (checked in mode_switch). AMPLITUDE writes in
+  adaptive mode do not change the pair in use (checked).
+- Register bits that the map does not list read as 0 and ignore writes
+  (checked in readback for CONTROL, AMPLITUDE and RATIO).
+- A READ_REG of an unmapped address counts in PACKET_ERRORS even while a
+  response is going out. Argument bits that an opcode does not use, and bits
+  15:12 of the first WRITE_WINDOW data word, are ignored.
+- Bins read as zero from the edge of a reset or of a CLEAR_HIST, also during
+  the 128-clock sweep (checked by reads at k + 4 and one edge after a clear).
+- Window SRAM contents survive a reset. Edges before a reset count as
+  disabled for the window write check.
+- ``sat16`` never limits, because no gain exceeds 1.0. The corner run shows
+  -32768 at unity gain and at gains near one half.
+- One Newton step leaves the clip up to 6.8 LSB under T and about 1 LSB over
+  it at T_amp = 16384, depending on the seed interval. The DR-1 sample is
+  0.4 LSB under T.
+
+6 Case files
+============
+
+Every file starts with the line
+``// generated by model/generate_cases.py; do not edit``. All values are lower
+case hex, one record per line, fields separated by one space. A file without
+records holds one dummy record of zeros, and the counts in ``meta.hex`` tell
+the testbench never to read it.
+
+The files of each run are listed below.
+
+.. table:: Case files
+
+   =======================  ======================  ===================================
+   File                     Fields (hex digits)     Record
+   =======================  ======================  ===================================
+   stimulus.hex             1 1 4 4 1 4 4 1 4       one per edge from 0: rst_n,
+                                                    tx0_in_valid, tx0_in_i, tx0_in_q,
+                                                    tx1_in_valid, tx1_in_i, tx1_in_q,
+                                                    cfg_in_valid, cfg_in_data at that
+                                                    edge
+   meta.hex                 8 8 8 8 8 8 8           one: instance_id, edges, count_tx0,
+                                                    count_tx1, cfg_words, cfg_packets,
+                                                    flags (bit 0 measures throughput)
+   expected_tx0.hex         4 4                     one per valid output sample of
+                                                    branch 0 in order: out_i, out_q
+   expected_tx1.hex         4 4                     the same for branch 1
+   expected_cfg.hex         4                       every response word in order
+   expected_cfg_edges.hex   8 4                     one per response: edge of its
+                                                    header on cfg_out, words
+   =======================  ======================  ===================================
+
+The sample on the inputs at edge n is on the outputs at edge n + 54, driven
+after edge n + 53. ``cfg_out_valid`` is high at the edges of each listed
+response and low at every other edge, and ``cfg_out_data`` is 0 while it is
+low. Data on a lane whose valid is low carry random values in the packets,
+reset_traffic and corners runs and must be ignored.
