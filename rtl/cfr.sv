@@ -139,6 +139,7 @@ module cfr (
   cfr_branch u_branch0 (
     .clk               (clk),
     .rst               (rst_branch0),
+    .rst_n_pin         (rst_n),
     .scan_en           (scan_en),
     .in_valid          (tx0_in_valid),
     .in_i              (tx0_in_i),
@@ -182,6 +183,7 @@ module cfr (
   cfr_branch u_branch1 (
     .clk               (clk),
     .rst               (rst_branch1),
+    .rst_n_pin         (rst_n),
     .scan_en           (scan_en),
     .in_valid          (tx1_in_valid),
     .in_i              (tx1_in_i),
@@ -229,6 +231,7 @@ module cfr (
   cfr_config u_config (
     .clk               (clk),
     .rst               (rst_config),
+    .rst_n_pin         (rst_n),
     .scan_en           (scan_en),
     .cfg_in_valid      (cfg_in_valid),
     .cfg_in_data       (cfg_in_data),

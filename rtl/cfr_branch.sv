@@ -7,6 +7,7 @@ module cfr_branch
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_i,
@@ -77,7 +78,7 @@ module cfr_branch
   logic        terminal;
   logic        last_next;
 
-  assign accept         = in_valid & ~rst_local;
+  assign accept         = in_valid & rst_n_pin & ~rst_local;
   assign interval_first = interval_count == 16'd0;
   assign current_n      = interval_first ? cfg_interval : interval_n;
   // N - 8 = 8 shifts the 1 out of 16 bits, which gives the all-ones limit.
@@ -304,6 +305,7 @@ module cfr_branch
   cfr_gain_combine u_gain_combine (
     .clk             (clk),
     .rst             (rst_local),
+    .rst_n_pin       (rst_n_pin),
     .tap_valid       (tap_valid),
     .tap_gain        (tap_gain),
     .in_limit        (limit_s48),

@@ -7,6 +7,7 @@ module cfr_config
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
 
   // Configuration lane
@@ -83,6 +84,7 @@ module cfr_config
   logic        valid_pin;
   logic        valid_prev;
   logic [15:0] data_pin;
+  logic        reset_pin;
 
   always_ff @(posedge clk) begin
     rst_local <= rst;
@@ -94,6 +96,7 @@ module cfr_config
     valid_pin  <= cfg_in_valid;
     valid_prev <= valid_pin;
     data_pin   <= cfg_in_data;
+    reset_pin  <= ~rst_n_pin;
   end
 
   // ----------------------------------------------------------------
@@ -157,7 +160,8 @@ module cfr_config
   assign packet_word  = parse_active & valid_pin;
   assign packet_long  = packet_word & (parse_count == parse_length);
   assign packet_end   = parse_active & ~valid_pin;
-  assign commit       = packet_end & (parse_count == parse_length);
+  // A packet that ends while rst_n is low is lost, window writes included
+  assign commit       = packet_end & (parse_count == parse_length) & ~reset_pin;
   assign packet_short = packet_end & (parse_count != parse_length);
 
   always_ff @(posedge clk) begin
@@ -257,15 +261,8 @@ module cfr_config
   assign win_data_1  = {parse_high[11:0], parse_low};
 
   // Histogram clear
-  always_ff @(posedge clk) begin
-    if (rst_local) begin
-      hist_clear_0 <= 1'b0;
-      hist_clear_1 <= 1'b0;
-    end else begin
-      hist_clear_0 <= op_clear_hist & ~parse_argument[0];
-      hist_clear_1 <= op_clear_hist & parse_argument[0];
-    end
-  end
+  assign hist_clear_0 = op_clear_hist & ~parse_argument[0];
+  assign hist_clear_1 = op_clear_hist & parse_argument[0];
 
   // ----------------------------------------------------------------
   // Amplitude square
@@ -558,8 +555,9 @@ module cfr_config
     end
   end
 
+  // The lane is cut at the pin, ahead of the reset tree
   always_ff @(posedge clk) begin
-    if (rst_local) begin
+    if (rst_local || !rst_n_pin) begin
       cfg_out_valid <= 1'b0;
       cfg_out_data  <= 16'd0;
     end else if (!response_busy || response_step == response_last) begin

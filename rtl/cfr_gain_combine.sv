@@ -7,6 +7,7 @@ module cfr_gain_combine
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_n_pin,
   input  logic [ENGINES-1:0]        tap_valid,
   input  logic [ENGINES-1:0][15:0]  tap_gain,
   input  logic [15:0]               in_limit,
@@ -148,10 +149,15 @@ module cfr_gain_combine
     result_q <= rounded_q[30:15];
   end
 
-  // Data is zeroed with valid so that samples lost to a reset leave as 0.
+  // The output register sees rst_n straight from the pin, so that no
+  // sample leaves in the four clocks that the reset tree takes.
+  logic leave_s52;
+
+  assign leave_s52 = valid_s52 & rst_n_pin;
+
   always_ff @(posedge clk) begin
-    out_i <= valid_s52 ? result_i : 16'sd0;
-    out_q <= valid_s52 ? result_q : 16'sd0;
+    out_i <= leave_s52 ? result_i : 16'sd0;
+    out_q <= leave_s52 ? result_q : 16'sd0;
   end
 
   always_ff @(posedge clk) begin
@@ -161,7 +167,7 @@ module cfr_gain_combine
       samples_clipped <= '0;
     end else begin
       valid_s52       <= valid_s51;
-      out_valid       <= valid_s52;
+      out_valid       <= leave_s52;
       samples_clipped <= samples_clipped + clipped_s51;
     end
   end
