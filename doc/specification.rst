@@ -199,40 +199,84 @@ granted again until its write is done. A readback returns the SRAM word
 plus 256 times the pending count plus the low counter, including any
 amount still in flight, as of the clock in which it issues the read.
 
-The flush unit serves pending bins in cyclic order of bin number, starting
-after the bin it served last. The SRAM port is given to a readback first,
-then to flush reads and writes, then to the clear sweep. The sweep writes
-zero to all 128 words after reset and after CLEAR_HIST, and clears every
-low and pending counter when it starts. No flush is granted while the
-sweep runs. A bin that the sweep has not yet reached reads as zero.
+A round-robin selector takes the whole pending count of one bin per flush
+and marks the bin busy until the flush is written. A busy bin is not taken
+again, so at most one flush per bin is in flight and no flush reads a word
+that an older flush has yet to write. The flush reads the SRAM word, adds
+256 times the pending count one clock after the data is captured, and
+writes the sum back. At most two flushes are between their read and their
+write.
+
+The SRAM has one port. Its use in each clock is granted in the order
+below.
+
+.. table:: SRAM port priority
+
+   ========  ================  ==============================================
+   Priority  User              Condition
+   ========  ================  ==============================================
+   1         readback          read captured at the previous edge
+   2         flush read        a bin is taken and fewer than two flushes wait
+   3         flush write       a flush sum is ready
+   4         clear sweep       sweep running
+   ========  ================  ==============================================
+
+A flush read at edge a can be written at edge a + 3 at the earliest. With
+two flushes in flight the port alternates between reads and writes, so a
+flush costs two port clocks.
+
+A readback issued at edge t returns the count of the bin as it stands after
+edge t, with the data 4 clocks later. A flush of the same bin that was
+taken but not yet written is added from the flush pipeline, and a word that
+the clear sweep has not reached counts as zero. The sweep writes zero to
+one word per free port clock, from bin 0 upward, and flushes are held
+until it ends. A clear during a sweep restarts it from bin 0.
 
 3.9.1 Pending count bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No pending count exceeds 2 for any input sequence, so the 2-bit count
-never overflows. The argument follows.
+never overflows. The bound rests on three conditions. At most one bin is incremented per
+clock. At most one readback is issued in any four consecutive clocks,
+which is the rate of a READ_HIST response. Reset and clear zero every low
+and pending count, so that no bin starts near a wrap.
 
-A bin increments on at most one sample per clock, so a second carry of one
-bin follows its first by at least 256 clocks and a third by at least 512.
-A flush uses the port for two clocks, one read and one write. A running
-READ_HIST reads one bin every four clocks (513 words for 128 bins), which
-leaves three port clocks in four for flushes. At most 128 bins can be
-pending, and in cyclic order a pending bin waits for at most 127 other
-flushes. It is therefore served within 128 × 2 × 4/3 ≈ 342 clocks, plus the
-few clocks of the read pipeline, which is less than 512. Its pending count
-has reached at most 2 when the flush captures it.
+Sweep. A sweep needs 128 free port clocks. At least 3 of any 4 consecutive
+clocks are free of readbacks, so it ends within 171 clocks. Every low
+count is zero when it starts, and a bin needs 256 increments to wrap, so
+every pending count stays zero while the sweep runs. Holding the flushes
+for the sweep costs nothing.
 
-The clear sweep takes at most 128 × 4/3 ≈ 171 clocks when a READ_HIST
-shares the port. All counters start from zero, so no bin can carry within
-256 clocks and holding the flushes during the sweep loses no carry. The
-reset of every gated group
-(section 4.1) ensures that the low and pending counters start from known
-values.
+Port use. Call a backlog an interval in which the take register stays
+full. A free port clock stays unused in a backlog only if the two clocks
+before it both held flush reads, and that needs an empty flush pipeline.
+The pipeline count falls only through a write, and a write is granted only
+when two flushes are in flight, so the pipeline never empties during a
+backlog. The first F free clocks of a backlog therefore hold at least
+(F − 3) / 2 flush reads.
 
+Waiting time. Let bin b become eligible at edge e, that is pending and not
+busy. The round robin takes every other bin at most once before b, and
+each take happens at the edge of a flush read, so b is taken by the 128th
+flush read after e. That needs at most 2 × 128 + 3 = 259 free clocks,
+which fit in 346 clocks at the readback rate above. A busy bin is written
+within 16 clocks of its take, because its read waits behind at most two
+writes and its write behind at most one write and two readbacks. Bin b is
+therefore taken within D = 362 clocks of the edge at which its pending
+count leaves zero.
+
+Bound. Two wraps of one bin are 256 increments apart and therefore at
+least 256 clocks apart. A pending count of 3 needs three wraps without a
+take in between, which spans at least 512 clocks, more than D. The pending
+count never exceeds 2. Overflow would need four wraps, that is
+D ≥ 768 clocks. Note that this margin holds even for one readback in every
+two clocks, where the same argument gives D ≤ 534 clocks and a bound of 3.
+
+The RTL asserts the bound at every carry, so every bench run checks it.
 The worst case sets every low counter to 255, hits all 128 bins in 128
-consecutive clocks while a READ_HIST runs, and then sends 256 more samples
-to the bin that the cyclic order serves last. The histogram run of the test
-plan drives this case on a disabled branch, whose samples pass unchanged.
+consecutive clocks, and then sends long runs of samples into single bins.
+The histogram run of the test plan drives this case on a disabled branch,
+whose samples pass unchanged.
 
 3.10 Configuration handler
 --------------------------

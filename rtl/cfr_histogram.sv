@@ -218,6 +218,13 @@ module cfr_histogram (
         end
       end
 
+      // Bound proved in the specification: a carry never finds the count at 2
+      always_ff @(posedge flush_clock[g]) begin
+        if (!wipe && !grant[B]) begin
+          assert (3'(group_pending[j]) + 3'(carry[B]) <= 3'd2);
+        end
+      end
+
       always_ff @(posedge flush_clock[g]) begin
         if (wipe) begin
           group_busy[j] <= 1'b0;
