@@ -44,9 +44,9 @@ Each run is selected with ``+test=NAME``. Every run starts with ``rst_n`` low
 for 10 edges, loads both shapes into every window SRAM with 128 WRITE_WINDOW
 packets while the branches are disabled, and ends with at least 130 edges of
 quiet streams followed by a read of all 26 registers. Runs in which a
-histogram counted also read that histogram at the end. Shape 0 is a raised
-cosine of 64 taps with tap 32 = 8192, and shape 1 is a raised cosine 32 taps
-wide with the same centre.
+histogram counted also read that histogram after it stopped, normally at
+the end. Shape 0 is a raised cosine of 64 taps with tap 32 = 8192, and
+shape 1 is a raised cosine 32 taps wide with the same centre.
 
 The runs are listed in the table below.
 
@@ -68,22 +68,48 @@ The runs are listed in the table below.
                                          interval end.
    mode_switch        2         6,166    Adaptive start from the reset pair, switches both
                                          ways, a discarded pair, reset in traffic with a
-                                         write in the first accepted edge.
+                                         write in the first accepted edge. Each branch
+                                         turns adaptive 2 or 3 samples after an interval
+                                         end, before its pair is computed.
    packets            5         3,345    Resets in a window-load stream and in a register
                                          write, foreign packets, every error class.
    readback           9         3,566    Reads at update edges, overlapping requests, every
                                          register, masked and limited writes.
-   histogram          15        38,048   Worst case of the split bin counters on branch 0,
-                                         sweep of every bin edge on branch 1, clear.
+   histogram          15        51,065   Worst case of the split bin counters on both
+                                         branches at once, both read while stopped, then
+                                         a clear and a sweep of every bin edge on branch 1.
    shapes             10        3,662    Shape change inside a window, window writes against
-                                         the busy and enable rules.
+                                         the busy and enable rules, three overlapping
+                                         shape-1 windows on both branches.
    reset_traffic      12        5,588    Three resets in traffic on both streams and the
                                          configuration lane, shortest pulse.
    corners            7         4,980    Half-LSB products, -32768, thresholds 0 and 1,
                                          disabled branch with extremes and valid gaps.
    =================  ========  =======  ======================================================
 
-The runs add up to 100,609 edges and 4.7 MB of case files.
+The runs add up to 113,626 edges and 5.7 MB of case files.
+
+The histogram run drives the same fill into both branches, in parallel. It
+sends 256 rounds of one sample per bin, so that every low counter reaches
+255 and all 128 bins carry within 128 clocks. Runs of exactly 256 samples
+into the first and the last bin of every group follow, so that each of
+these bins carries while no other bin of its group counts, waits or
+flushes. Long runs into twelve bins per branch, bin 100 among them, then
+bring each of those bins to at least four carries, which a 2-bit pending
+count cannot hold without flushes. The generator checks the counts of both
+readbacks against the stimulus and checks the isolated carries.
+
+In the shapes run three pulses 14 samples apart claim engines 0, 1 and 2
+with shape 1, whose taps run from 0 to 8192. The generator asserts
+that a flipped tap bit 12 in the third window would change at least 20
+output samples on each branch.
+
+In the mode_switch run branch 1 turns adaptive 3 samples after the end of
+its seventh interval, and branch 0 2 samples after the end of its first
+interval after the reset. If j is the interval that just ended, its pair
+is discarded and THRESHOLD_AMP is read in interval j + 2 and after it. The
+generator asserts that the pair of interval j would have given a different
+clip gain to at least 10 samples of interval j + 2.
 
 3 Coverage of the design review
 ===============================
@@ -129,7 +155,7 @@ and power are checked by the flow, not by these runs.
    DR-13  IR drop analysis.
    =====  ==========================================================================
 
-The five rules below are shown by the runs named in the table.
+The six rules below are shown by the runs named in the table.
 
 .. table:: Additional rules
 
@@ -145,6 +171,9 @@ The five rules below are shown by the runs named in the table.
    4     Each interval uses the N in use at its first valid sample,  threshold_adapt
          also while the other branch's root is pending
    5     The shape bit is latched at the claim for all 64 taps       shapes
+   6     A branch that is manual at the last sample of interval j    mode_switch
+         and turns adaptive before the pair of j is computed keeps
+         the manual pair through interval j + 2
    ====  ==========================================================  ===============
 
 4 Timing rules of the model

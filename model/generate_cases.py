@@ -289,6 +289,15 @@ class Case:
     def read_value(self, end):
         return self.response(end + cfr.RESPONSE_DELAY)[0]
 
+    def read_bins(self, end):
+        # counts of the READ_HIST response to the request that ended at end
+        for start, length, first in self.packets:
+            if start == end + cfr.RESPONSE_DELAY:
+                words = self.words[first + 1:first + length]
+                return [(words[4 * b] << 48) | (words[4 * b + 1] << 32)
+                        | (words[4 * b + 2] << 16) | words[4 * b + 3] for b in range(cfr.BINS)]
+        raise KeyError("%s: no histogram at edge %d" % (self.name, end + cfr.RESPONSE_DELAY))
+
     def write_files(self):
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -535,6 +544,13 @@ def run_mode_switch():
     case.read_at(0x10 + cfr.THRESHOLD_AMP, write + 2)
     case.read_at(0x10 + cfr.THRESHOLD_AMP, write + 11)
 
+    # Branch 1 turns adaptive three samples after an interval end, before that
+    # interval's pair is computed. The pair must still be discarded.
+    late = [(1, ends[6:9], 15)]
+    case.write(0x10 + cfr.CONTROL, control(enable=True, adaptive=True), at=ends[6] + 3 - 5)
+    case.read_at(0x10 + cfr.THRESHOLD_AMP, ends[7] + 15)
+    case.read_at(0x10 + cfr.THRESHOLD_AMP, ends[8] + 15)
+
     # reset in traffic, manual write at the first accepted edge
     low = start + length + 20
     release = case.reset(low, 8) + cfr.RESET_DEPTH
@@ -548,6 +564,13 @@ def run_mode_switch():
     first = case.write(cfr.AMPLITUDE, 6000, at=release)
     enable = case.write(cfr.CONTROL, control(enable=True))
     check = case.read(cfr.THRESHOLD_AMP)
+
+    # the same on branch 0 two samples after the first interval end
+    restart_ends = [release + 256 * i - 1 for i in range(1, 4)]
+    late.append((0, restart_ends, 5))
+    case.write(cfr.CONTROL, control(enable=True, adaptive=True), at=restart_ends[0] + 2 - 5)
+    case.read_at(cfr.THRESHOLD_AMP, restart_ends[1] + 5)
+    case.read_at(cfr.THRESHOLD_AMP, restart_ends[2] + 5)
     case.final_reads(histograms=(0,))
 
     model = case.finish()
@@ -557,6 +580,28 @@ def run_mode_switch():
     clipped = [m for m in range(enable + 2, enable + 400) if m in traces
                and traces[m].enable and traces[m].clip < cfr.GAIN_ONE]
     assert clipped and all(traces[m].pair == (36000000, 6000) for m in clipped)
+
+    # late switch: manual pair through interval j + 2, then the pair of j + 1
+    for branch, (end, next_end, last_end), offset in late:
+        traces = model.traces[branch]
+        switch = min(m for m in traces if m > end and traces[m].adaptive)
+        assert not traces[end].adaptive and 2 <= switch - end <= 4, (branch, switch - end)
+        pairs = []
+        for first_sample, last_sample in ((end - 255, end), (end + 1, next_end)):
+            total = sum(traces[m].power for m in range(first_sample, last_sample + 1))
+            pairs.append(cfr.adapted_pair(total, 8, cfr.RATIO_RESET, cfr.FLOOR_RESET))
+        manual = (36000000, 6000)
+        assert pairs[0] != manual and pairs[1] != manual
+        held = range(next_end + 1, last_end + 1)
+        assert all(traces[m].pair == manual for m in range(end, last_end + 1))
+        assert traces[last_end + 1].pair == pairs[1]
+        assert case.read_value(next_end + offset) == 6000
+        assert case.read_value(last_end + offset) == pairs[1][1]
+
+        # the discarded pair would have clipped other samples
+        differ = [m for m in held if traces[m].enable
+                  and cfr.clip_gain(traces[m].power, *pairs[0]) != traces[m].clip]
+        assert len(differ) >= 10, (branch, len(differ))
     return case
 
 
@@ -743,13 +788,49 @@ def run_histogram():
     for b, sample in enumerate(members):
         assert cfr.histogram_bin(cfr.sample_power(*sample)) == b, b
 
-    # branch 0: every low count to 255, one carry per bin, then long runs
-    fill = members * 256
-    for b, count in ((5, 1100), (127, 900), (64, 700), (0, 600)):
-        fill += [members[b]] * count
-    end0 = case.samples(0, start, fill)
+    # Both branches: every low count to 255 and one carry per bin, then runs of
+    # 256 into the first and last bin of every group, so that each of them
+    # carries while its group is idle, then long runs of four carries and more.
+    alone = [(16 * g + j, 256) for j in (0, 15) for g in range(8)]
+    runs = (alone + [(5, 1100), (127, 900), (100, 800), (64, 800), (0, 800), (23, 800),
+                     (46, 800), (87, 800), (110, 800), (58, 800), (74, 800), (33, 800)],
+            alone + [(100, 1100), (37, 800), (127, 900), (0, 800), (64, 800), (13, 800),
+                     (29, 800), (52, 800), (71, 800), (90, 800), (105, 800), (122, 800)])
+    ends = []
+    carries = []
+    for branch in (0, 1):
+        fill = members * 256
+        for b, count in runs[branch]:
+            fill += [members[b]] * count
+        ends.append(case.samples(branch, start, fill))
 
-    # branch 1: both sides of every bin edge, zero and full scale
+        # carries with no other activity in the group around them
+        indices = [cfr.histogram_bin(cfr.sample_power(*sample)) for sample in fill]
+        counts = [0] * cfr.BINS
+        last_carry = [-1000] * 8
+        isolated = set()
+        for position, b in enumerate(indices):
+            counts[b] += 1
+            if counts[b] % 256:
+                continue
+            group = b // 16
+            after = indices[position + 1:position + 9]
+            if last_carry[group] < position - 300 and all(x // 16 != group for x in after):
+                isolated.add(b)
+            last_carry[group] = position
+        carries.append(counts)
+        assert all(16 * g in isolated and 16 * g + 15 in isolated for g in range(8)), branch
+
+    # both histograms stopped and read
+    case.write(cfr.CONTROL, control(), at=max(ends) + 2)
+    case.write(0x10 + cfr.CONTROL, control())
+    wrapped = [case.read_hist(branch, at=max(ends) + 120 + HIST_SPACING * branch)
+               for branch in (0, 1)]
+
+    # branch 1: clear, then both sides of every bin edge, zero and full scale
+    clear = case.clear_hist(1)
+    cleared = case.read_hist(1, at=clear + 1)
+    case.write(0x10 + cfr.CONTROL, control(histogram=True))
     sweep = [(0, 0), (-32768, -32768), (32767, -32768), (1, 0)]
     for b in range(1, cfr.BINS):
         edge = bin_lower_edge(b)
@@ -760,23 +841,21 @@ def run_histogram():
     sweep += [(181, 181), (-181, 181)]
     for sample in sweep[4:]:
         assert cfr.sample_power(*sample) < (1 << 31)
-    end1 = case.samples(1, start, sweep)
-
-    case.write(0x10 + cfr.CONTROL, control(), at=end1 + 10)
-    case.read_hist(1, at=end1 + 120)
-    clear = case.clear_hist(1)
-    case.read_hist(1, at=clear + 1)
-    case.write(0x10 + cfr.CONTROL, control(histogram=True))
     restart = case.cfg_at + 200
-    case.samples(1, restart, noise(case.rng, 600, 9000))
-    case.write(0x10 + cfr.CONTROL, control(), at=restart + 620)
-
-    case.write(cfr.CONTROL, control(), at=end0 + 2)
-    case.final_reads(histograms=(0, 1))
+    end1 = case.samples(1, restart, sweep + noise(case.rng, 600, 9000))
+    case.write(0x10 + cfr.CONTROL, control(), at=end1 + 10)
+    case.final_reads(histograms=(1,))
 
     model = case.finish()
-    bins = model.branches[0].bins
-    assert bins[5] == 256 + 1100 and bins[127] == 256 + 900 and bins[1] == 256
+    for branch in (0, 1):
+        bins = case.read_bins(wrapped[branch])
+        expected = [256] * cfr.BINS
+        for b, count in runs[branch]:
+            expected[b] += count
+        assert bins == expected == carries[branch], branch
+        assert bins[100] >= 1024 and sum(count >= 1024 for count in bins) >= 12
+    assert case.read_bins(cleared) == [0] * cfr.BINS
+    assert min(model.branches[1].bins) >= 2
     return case
 
 
@@ -792,8 +871,14 @@ def run_shapes():
     centres = [100, 300, 420, 520, 700, 1200, 1500, 1800]
     for index, centre in enumerate(centres):
         add_pulse(values, centre, 20000 + 1000 * index, case.rng.uniform(0, 2 * math.pi))
+    triple = [1950, 1964, 1978]
+    for index, centre in enumerate(triple):
+        add_pulse(values, centre, 21000 + 2000 * index, case.rng.uniform(0, 2 * math.pi))
     case.samples(0, start, values)
-    case.samples(1, start, noise(case.rng, length, 4000))
+    values = noise(case.rng, length, 4000)
+    for index, centre in enumerate(triple):
+        add_pulse(values, centre, 24000 + 2000 * index, case.rng.uniform(0, 2 * math.pi), 1.0)
+    case.samples(1, start, values)
     peaks = [start + c for c in centres]
 
     # case 5: shape switched ten samples into a window
@@ -821,9 +906,34 @@ def run_shapes():
     case.window(0, 29, (SHAPE1[29] << 14) | (SHAPE0[29] // 3), at=disable + 11)
     case.window(1, 40, WORDS[40] ^ 0x3, at=disable + 16)
     case.write(cfr.CONTROL, control(enable=True, histogram=True), at=disable + 25)
+
+    # three overlapping shape-1 windows on both branches
+    case.write(0x10 + cfr.AMPLITUDE, 16000, at=start + 1700)
+    case.write(0x10 + cfr.CONTROL, control(enable=True, shape=1))
+    case.write(cfr.CONTROL, control(enable=True, shape=1, histogram=True), at=start + 1860)
     case.final_reads(histograms=(0,))
 
     model = case.finish()
+    for branch in (0, 1):
+        traces = model.traces[branch]
+        found = [n for n in peaks_of(model, branch) if n > start + 1900]
+        assert [traces[n].engine for n in found] == [0, 1, 2], (branch, found)
+        assert all(traces[n].shape == 1 for n in found)
+        assert all(abs(n - start - c) <= 1 for n, c in zip(found, triple)), found
+
+        # a flipped tap bit 12 in engine 2 must show at the output
+        n = found[2]
+        depth = cfr.GAIN_ONE - traces[n].clip
+        taps = [(word >> 14) & cfr.TAP_MASK for word in model.windows[branch]]
+        assert min(taps) == 0 and max(taps) == 8192
+        changed = 0
+        for t in range(cfr.TAPS):
+            sample = traces[n - cfr.HALF_WINDOW + t]
+            gain = cfr.window_gain(depth, taps[t] ^ 4096)
+            if gain < sample.gain:
+                changed += (cfr.apply_gain(sample.i, gain), cfr.apply_gain(sample.q, gain)) != sample.out
+        assert changed >= 20, (branch, changed)
+
     traces = model.traces[0]
     assert [traces[n].shape for n in peaks[:6]] == [0, 1, 0, 0, 1, 0]
     assert [traces[n].engine for n in peaks] == [0] * len(peaks)
