@@ -1,0 +1,150 @@
+# ------------------------------------------------------------------
+# Makefile : cfr implementation flow
+# ------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON       := $(or $(PYTHON_EXE),python3)
+BUILD        := build/flow
+LOGS         := $(BUILD)/logs
+STAMPS       := $(BUILD)/stamps
+THREADS      := 8
+
+# Extra sources, such as stand-ins for modules not yet written
+EXTRA_RTL    ?=
+RTL          := $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
+
+# The platform sets DONT_USE_CELLS itself, so it only takes effect
+# from the command line. DFFHQx4 has no scan twin.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
+TIME         := /usr/bin/time -f "%e s, %M kB"
+FLOW_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+COMMON       := flow/settings.tcl flow/setup.tcl constraints/cfr_func.sdc
+
+.PHONY: all synth floorplan pins pdn scan gplace repair place check cts route fill gds clean FORCE
+all: check
+
+# ==================================================================
+# Stage runner
+# ==================================================================
+
+# $(call stage,NAME,SCRIPT): one OpenROAD session, log and time
+define stage
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(LOGS)/$(1).time)"
+endef
+
+# $(call stamp,NAME,INPUTS,UPSTREAM): content stamp of a stage
+define stamp
+$(STAMPS)/$(1): FORCE | $(3)
+	@flow/stamp.sh $$@ "$(1)" $(2) $(3)
+endef
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cfr/base
+ORFS_ARGS    := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+                VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
+
+$(STAMPS)/synth: FORCE
+	@flow/stamp.sh $@ "$(DONT_USE) $(RTL)" $(RTL) flow/config.mk constraints/cfr_func.sdc
+
+$(BUILD)/1_synth.odb: $(STAMPS)/synth
+	rm -rf $(ORFS_WORK)
+	@mkdir -p $(LOGS)
+	$(TIME) -o $(LOGS)/synth.time $(MAKE) $(ORFS_ARGS) synth > $(LOGS)/synth.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_WORK)/reports/asap7/cfr/base/synth_stat.txt $(LOGS)/synth_stat.txt
+	@echo "synth: $$(cat $(LOGS)/synth.time)"
+
+synth: $(BUILD)/1_synth.odb
+
+# ==================================================================
+# Floorplan, pins, power grid
+# ==================================================================
+
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON),$(BUILD)/1_synth.odb $(BUILD)/1_synth.v))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call stage,floorplan,flow/floorplan.tcl)
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(eval $(call stamp,pins,flow/io_pins.tcl $(COMMON),$(BUILD)/2_floorplan.odb))
+$(BUILD)/2_pins.odb: $(STAMPS)/pins
+	$(call stage,pins,flow/io_pins.tcl)
+pins: $(BUILD)/2_pins.odb
+
+$(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON),$(BUILD)/2_pins.odb))
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	$(call stage,pdn,flow/pdn.tcl)
+pdn: $(BUILD)/3_pdn.odb
+
+# ==================================================================
+# Scan and placement
+# ==================================================================
+
+$(eval $(call stamp,scan,flow/scan_swap.tcl $(COMMON),$(BUILD)/3_pdn.odb))
+$(BUILD)/4_1_scan.odb: $(STAMPS)/scan
+	$(call stage,scan,flow/scan_swap.tcl)
+scan: $(BUILD)/4_1_scan.odb
+
+$(eval $(call stamp,gplace,flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(BUILD)/4_1_scan.odb))
+$(BUILD)/4_2_gplace.odb: $(STAMPS)/gplace
+	$(call stage,gplace,flow/global_place.tcl)
+gplace: $(BUILD)/4_2_gplace.odb
+
+$(eval $(call stamp,repair,flow/repair_place.tcl $(COMMON),$(BUILD)/4_2_gplace.odb))
+$(BUILD)/4_3_repair.odb: $(STAMPS)/repair
+	$(call stage,repair,flow/repair_place.tcl)
+repair: $(BUILD)/4_3_repair.odb
+
+$(eval $(call stamp,place,flow/detail_place.tcl $(COMMON),$(BUILD)/4_3_repair.odb))
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	$(call stage,place,flow/detail_place.tcl)
+place: $(BUILD)/4_place.odb
+
+# ==================================================================
+# Floorplan and scan check
+# ==================================================================
+
+check: $(BUILD)/4_place.odb
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/4_place.def
+
+# ==================================================================
+# Clock tree, routing, fill, GDS
+# ==================================================================
+
+$(eval $(call stamp,cts,flow/cts.tcl $(COMMON),$(BUILD)/4_place.odb))
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(call stage,cts,flow/cts.tcl)
+cts: $(BUILD)/5_cts.odb
+
+$(eval $(call stamp,route,flow/route.tcl $(COMMON),$(BUILD)/5_cts.odb))
+$(BUILD)/6_route.odb: $(STAMPS)/route
+	$(call stage,route,flow/route.tcl)
+route: $(BUILD)/6_route.odb
+
+$(eval $(call stamp,fill,flow/fill.tcl $(COMMON),$(BUILD)/6_route.odb))
+$(BUILD)/7_fill.odb: $(STAMPS)/fill
+	$(call stage,fill,flow/fill.tcl)
+fill: $(BUILD)/7_fill.odb
+
+$(eval $(call stamp,gds,flow/gds.tcl $(COMMON),$(BUILD)/7_fill.odb))
+$(BUILD)/8_final.gds: $(STAMPS)/gds
+	$(call stage,gds,flow/gds.tcl)
+gds: $(BUILD)/8_final.gds
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# settings.tcl : cfr layout settings by stage
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Common
+# ==================================================================
+
+set threads            8
+set site               asap7sc7p5t
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set min_routing_layer  M2
+set max_routing_layer  M7
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# (cells + SRAMs) / core at the first synthesis, width : height
+set utilization        0.54
+set aspect             1.4
+
+# Die margin of 4 rows (1.08 um = 4 x 0.27 = 20 x 0.054) on every
+# side, for the pin shapes and their first via
+set core_margin        1.08
+
+# Rows cut around each SRAM, and the SRAM grid halo
+set macro_halo         2.0
+
+# Clock gap at the north (and south) centre between the window
+# SRAMs, for clk and the root buffer: 8 um less two halos leaves
+# 4 um of rows
+set centre_gap         8.0
+
+# Histogram SRAM east edge to core east edge (at least 15 um)
+set histogram_margin   18.0
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+set side_slots         87
+set side_layers        {M4 M6}
+set north_layer        M5
+set pin_length         0.5
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+# M7 period 9.6 um = 150 tracks of 0.064 um: one VDD and one VSS
+# strap and a free band of 50 tracks (3.2 um), one third
+set m7_period          9.6
+set m7_band            3.2
+set m7_strap_width     0.544
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+set place_density      0.62
+set max_fanout         24
+set scan_chains        16

@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------
+# setup.tcl : libraries, corners and limits for every stage
+# ------------------------------------------------------------------
+
+set flow_dir  [file dirname [info script]]
+set build     $::env(CFR_BUILD)
+set platform  $::env(PLATFORM_DIR)
+source $flow_dir/settings.tcl
+
+set_thread_count $threads
+
+# ==================================================================
+# Corners
+# ==================================================================
+
+# SS 0.63 V 100 C for setup and hold, FF for hold. The SRAMs have
+# one typical view, loaded at both corners and derated in the SDC.
+source $platform/liberty_suppressions.tcl
+define_corners ss ff
+
+foreach vt {L R SL} {
+  foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach file [list \
+      asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/$file
+    }
+  }
+}
+
+foreach sram {fakeram7_64x28 fakeram7_128x64} {
+  read_liberty -corner ss $platform/lib/NLDM/$sram.lib
+  read_liberty -corner ff $platform/lib/NLDM/$sram.lib
+}
+
+# ==================================================================
+# Database and constraints
+# ==================================================================
+
+# The layout flow's constraints leave scan_en free
+proc read_constraints {} {
+  global platform dont_use
+  set ::cfr_scan_free 1
+  read_sdc $::env(CFR_ROOT)/constraints/cfr_func.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_constraints
+}
