@@ -23,17 +23,17 @@ TIME         := /usr/bin/time -f "%e s, %M kB"
 FLOW_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON       := flow/settings.tcl flow/setup.tcl constraints/cfr_func.sdc
 
-.PHONY: all synth floorplan pins pdn scan gplace repair place check cts route fill gds clean FORCE
+.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts route fill gds clean FORCE
 all: check
 
 # ==================================================================
 # Stage runner
 # ==================================================================
 
-# $(call stage,NAME,SCRIPT): one OpenROAD session, log and time
+# $(call stage,NAME,SCRIPT[,ENV]): one OpenROAD session, log and time
 define stage
 	@mkdir -p $(LOGS)
-	$(FLOW_ENV) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
+	$(FLOW_ENV) $(3) $(TIME) -o $(LOGS)/$(1).time $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 	@echo "$(1): $$(cat $(LOGS)/$(1).time)"
 endef
@@ -112,6 +112,12 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 	$(call stage,place,flow/detail_place.tcl)
 place: $(BUILD)/4_place.odb
 
+# Legal placement of the global placement, for CI
+$(eval $(call stamp,ci_place,flow/detail_place.tcl $(COMMON),$(BUILD)/4_2_gplace.odb))
+$(BUILD)/4_ci_place.odb: $(STAMPS)/ci_place
+	$(call stage,ci_place,flow/detail_place.tcl,CFR_PLACE_INPUT=4_2_gplace CFR_PLACE_OUTPUT=4_ci_place)
+ci-place: $(BUILD)/4_ci_place.odb
+
 # ==================================================================
 # Floorplan and scan check
 # ==================================================================
@@ -119,6 +125,10 @@ place: $(BUILD)/4_place.odb
 check: $(BUILD)/4_place.odb
 	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
 	  --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/4_place.def
+
+ci-check: $(BUILD)/4_ci_place.odb
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/4_ci_place.def
 
 # ==================================================================
 # Clock tree, routing, fill, GDS
@@ -148,3 +158,39 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ==================================================================
+# Verification and sign-off
+# ==================================================================
+
+SIGNOFF      := signoff run signoff/cfr.toml
+SIGNOFF_JOBS := 6
+
+.PHONY: cases model-test bench function early ci signoff
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/cfr_model.py tests/cases/*
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# Bench, coverage and mutants need only the sources
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early: $(BUILD)/4_ci_place.odb
+	$(SIGNOFF) --early $(BUILD)/4_ci_place.odb --out build/signoff/early
+
+# Continuous integration: the function checks beside the flow through
+# global placement, then the early sign-off and the floorplan check
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j2 function ci-place
+	$(MAKE) early ci-check
+
+signoff: $(BUILD)/8_final.gds
+	$(SIGNOFF)

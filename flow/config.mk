@@ -34,8 +34,10 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
 # every path for the wrong corner.
 export CORNER             = WC
 
-# LVT comes first, so flops and clock buffers are LVT.
-export ASAP7_USE_VT       = LVT RVT SLVT
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left
+# out here because the first synthesis with it mapped 26% of the cells
+# to SLVT, over the 25% limit. Placement repair may still swap to it.
+export ASAP7_USE_VT       = LVT RVT
 
 # Keep every module, small ones too, so placement and reports can
 # group cells by unit.

@@ -6,8 +6,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Constraints must match what they name. The SDC is read again under
 # a capture, and any STA warning fails the stage.
+# CI legalises the global placement without timing repair
+set input  [expr {[info exists ::env(CFR_PLACE_INPUT)]  ? $::env(CFR_PLACE_INPUT)  : "4_3_repair"}]
+set output [expr {[info exists ::env(CFR_PLACE_OUTPUT)] ? $::env(CFR_PLACE_OUTPUT) : "4_place"}]
+
 utl::redirectStringBegin
-load_stage 4_3_repair
+load_stage $input
 set sdc_messages [utl::redirectStringEnd]
 puts $sdc_messages
 if {[regexp {WARNING STA} $sdc_messages]} { error "constraints name objects that do not exist" }
@@ -101,5 +105,5 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 -corner ss
 
-write_db  $build/4_place.odb
-write_def $build/4_place.def
+write_db  $build/$output.odb
+write_def $build/$output.def

@@ -8,7 +8,9 @@
 
 set threads            8
 set site               asap7sc7p5t
-set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Synthesis keeps scan flops and clock gates out (Makefile DONT_USE).
+# After the scan swap they may be sized like any other cell.
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set min_routing_layer  M2
 set max_routing_layer  M7
 

@@ -74,25 +74,30 @@ module cfr_branch
   logic [3:0]  ending_n;
   logic        interval_first;
   logic [3:0]  current_n;
-  logic [15:0] count_limit;
+  logic [15:0] count_before_last;
   logic        terminal;
   logic        last_next;
 
   assign accept         = in_valid & rst_n_pin & ~rst_local;
   assign interval_first = interval_count == 16'd0;
   assign current_n      = interval_first ? cfg_interval : interval_n;
-  // N - 8 = 8 shifts the 1 out of 16 bits, which gives the all-ones limit.
-  assign count_limit    = (16'd256 << current_n) - 16'd1;
-  assign terminal       = interval_count == count_limit;
   assign last_next      = accept & terminal;
+
+  // terminal is registered one count ahead, so only the accept gate
+  // follows the late rst_n pin. The limit 2^(N + 8) - 1 is never 0,
+  // so the stale length held at count 0 cannot raise it early.
+  // N - 8 = 8 shifts the 1 out of 16 bits, which gives the all-ones limit.
+  assign count_before_last = (16'd256 << interval_n) - 16'd2;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       interval_count <= 16'd0;
       interval_n     <= 4'd0;
       ending_n       <= 4'd0;
+      terminal       <= 1'b0;
     end else if (accept) begin
       interval_count <= terminal ? 16'd0 : interval_count + 16'd1;
+      terminal       <= interval_count == count_before_last;
       if (interval_first) begin
         interval_n <= cfg_interval;
       end

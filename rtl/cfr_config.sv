@@ -85,6 +85,7 @@ module cfr_config
   logic        valid_prev;
   logic [15:0] data_pin;
   logic        reset_pin;
+  logic        instance_pin;
 
   always_ff @(posedge clk) begin
     rst_local <= rst;
@@ -97,6 +98,12 @@ module cfr_config
     valid_prev <= valid_pin;
     data_pin   <= cfg_in_data;
     reset_pin  <= ~rst_n_pin;
+  end
+
+  // The instance strap is static, so the header compare is made on the
+  // way into the pin register.
+  always_ff @(posedge clk) begin
+    instance_pin <= (cfg_in_data[15:12] == cfg_instance_id);
   end
 
   // ----------------------------------------------------------------
@@ -133,7 +140,7 @@ module cfr_config
 
   // Header decode
   assign run_start     = parse_ready & valid_pin & ~valid_prev;
-  assign header_ours   = run_start & (data_pin[15:12] == cfg_instance_id);
+  assign header_ours   = run_start & instance_pin;
   assign header_opcode = data_pin[11:8];
 
   always_comb begin
@@ -270,16 +277,30 @@ module cfr_config
 
   // The square is taken from the pin register while the last packet
   // word is in it, so that the product is ready with the write at E + 1.
-  logic [23:0] square_upper;
-  logic [23:0] square_lower;
+  // Every cross product is formed once, and the terms are summed in two
+  // halves split by the parity of the lower bit index.
+  logic [31:0] square_even;
+  logic [31:0] square_odd;
   logic [31:0] square;
 
+  function automatic logic [31:0] square_terms(input logic [15:0] value, input int parity);
+    logic [31:0] sum;
+    sum = 32'd0;
+    for (int i = parity; i < 16; i += 2) begin
+      sum = sum + (32'(value[i]) << (2 * i));
+      for (int j = i + 1; j < 16; j++) begin
+        sum = sum + (32'(value[i] & value[j]) << (i + j + 1));
+      end
+    end
+    return sum;
+  endfunction
+
   always_ff @(posedge clk) begin
-    square_upper <= data_pin * data_pin[15:8];
-    square_lower <= data_pin * data_pin[7:0];
+    square_even <= square_terms(data_pin, 0);
+    square_odd  <= square_terms(data_pin, 1);
   end
 
-  assign square = {square_upper, 8'd0} + {8'd0, square_lower};
+  assign square = square_even + square_odd;
 
   // ----------------------------------------------------------------
   // Register file
@@ -379,6 +400,11 @@ module cfr_config
   logic [31:0] window_rejects;
   logic [31:0] reads_dropped;
 
+  logic [2:0]       count_event;
+  logic [2:0][15:0] count_low;
+  logic [2:0][15:0] count_high;
+  logic [2:0]       count_low_full;
+
   // Errors found in the middle of a run are counted one edge late, to
   // keep the header decode out of the counter carry. No read can be
   // captured before the next low edge, so the late count is never seen.
@@ -391,83 +417,103 @@ module cfr_config
     end
   end
 
+  assign count_event = {read_dropped, window_reject, packet_error};
+
+  // The low half carries into the high half through a flag that is set
+  // one count ahead, which keeps the event off a 32-bit carry chain.
   always_ff @(posedge clk) begin
     if (rst_local) begin
-      packet_errors  <= 32'd0;
-      window_rejects <= 32'd0;
-      reads_dropped  <= 32'd0;
+      count_low      <= '0;
+      count_high     <= '0;
+      count_low_full <= '0;
     end else begin
-      if (packet_error) begin
-        packet_errors <= packet_errors + 32'd1;
-      end
-      if (window_reject) begin
-        window_rejects <= window_rejects + 32'd1;
-      end
-      if (read_dropped) begin
-        reads_dropped <= reads_dropped + 32'd1;
+      for (int c = 0; c < 3; c++) begin
+        if (count_event[c]) begin
+          count_low[c]      <= count_low[c] + 16'd1;
+          count_low_full[c] <= (count_low[c] == 16'hFFFE);
+          if (count_low_full[c]) begin
+            count_high[c] <= count_high[c] + 16'd1;
+          end
+        end
       end
     end
   end
+
+  assign packet_errors  = {count_high[0], count_low[0]};
+  assign window_rejects = {count_high[1], count_low[1]};
+  assign reads_dropped  = {count_high[2], count_low[2]};
 
   // ----------------------------------------------------------------
   // Readback select
   // ----------------------------------------------------------------
 
-  logic [47:0] readback_0;
-  logic [47:0] readback_1;
-  logic [31:0] readback_shared;
-  logic [63:0] readback;
+  logic [15:0][47:0] registers_0;
+  logic [15:0][47:0] registers_1;
+  logic [3:0][31:0]  registers_shared;
+  logic [15:0]       select_0;
+  logic [15:0]       select_1;
+  logic [3:0]        select_shared;
+  logic [63:0]       readback;
 
-  always_comb begin
-    case (data_pin[3:0])
-      REG_CONTROL         : readback_0 = {40'd0, control_0};
-      REG_AMPLITUDE       : readback_0 = {32'd0, manual_amp_0};
-      REG_RATIO           : readback_0 = {32'd0, ratio_0};
-      REG_FLOOR           : readback_0 = {16'd0, floor_0};
-      REG_THRESHOLD_POWER : readback_0 = {16'd0, threshold_pow_0};
-      REG_THRESHOLD_AMP   : readback_0 = {32'd0, threshold_amp_0};
-      REG_POWER_PRE       : readback_0 = power_pre_0;
-      REG_POWER_POST      : readback_0 = power_post_0;
-      REG_PEAKS           : readback_0 = {16'd0, peaks_0};
-      REG_PEAKS_MISSED    : readback_0 = {16'd0, peaks_missed_0};
-      REG_SAMPLES_CLIPPED : readback_0 = {16'd0, samples_clipped_0};
-      default             : readback_0 = 48'd0;
-    endcase
+  // One-hot select, decoded on the way into the pin register
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      select_0[k] <= (cfg_in_data[5:0] == 6'(k));
+      select_1[k] <= (cfg_in_data[5:0] == 6'(16 + k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      select_shared[k] <= cfg_in_data[5] & (cfg_in_data[1:0] == 2'(k));
+    end
   end
 
   always_comb begin
-    case (data_pin[3:0])
-      REG_CONTROL         : readback_1 = {40'd0, control_1};
-      REG_AMPLITUDE       : readback_1 = {32'd0, manual_amp_1};
-      REG_RATIO           : readback_1 = {32'd0, ratio_1};
-      REG_FLOOR           : readback_1 = {16'd0, floor_1};
-      REG_THRESHOLD_POWER : readback_1 = {16'd0, threshold_pow_1};
-      REG_THRESHOLD_AMP   : readback_1 = {32'd0, threshold_amp_1};
-      REG_POWER_PRE       : readback_1 = power_pre_1;
-      REG_POWER_POST      : readback_1 = power_post_1;
-      REG_PEAKS           : readback_1 = {16'd0, peaks_1};
-      REG_PEAKS_MISSED    : readback_1 = {16'd0, peaks_missed_1};
-      REG_SAMPLES_CLIPPED : readback_1 = {16'd0, samples_clipped_1};
-      default             : readback_1 = 48'd0;
-    endcase
+    registers_0                      = '0;
+    registers_0[REG_CONTROL]         = 48'(control_0);
+    registers_0[REG_AMPLITUDE]       = 48'(manual_amp_0);
+    registers_0[REG_RATIO]           = 48'(ratio_0);
+    registers_0[REG_FLOOR]           = 48'(floor_0);
+    registers_0[REG_THRESHOLD_POWER] = 48'(threshold_pow_0);
+    registers_0[REG_THRESHOLD_AMP]   = 48'(threshold_amp_0);
+    registers_0[REG_POWER_PRE]       = power_pre_0;
+    registers_0[REG_POWER_POST]      = power_post_0;
+    registers_0[REG_PEAKS]           = 48'(peaks_0);
+    registers_0[REG_PEAKS_MISSED]    = 48'(peaks_missed_0);
+    registers_0[REG_SAMPLES_CLIPPED] = 48'(samples_clipped_0);
   end
 
   always_comb begin
-    case (data_pin[1:0])
-      REG_IDENT[1:0]          : readback_shared = {24'd0, 4'(ENGINES), cfg_instance_id};
-      REG_PACKET_ERRORS[1:0]  : readback_shared = packet_errors;
-      REG_WINDOW_REJECTS[1:0] : readback_shared = window_rejects;
-      default                 : readback_shared = reads_dropped;
-    endcase
+    registers_1                      = '0;
+    registers_1[REG_CONTROL]         = 48'(control_1);
+    registers_1[REG_AMPLITUDE]       = 48'(manual_amp_1);
+    registers_1[REG_RATIO]           = 48'(ratio_1);
+    registers_1[REG_FLOOR]           = 48'(floor_1);
+    registers_1[REG_THRESHOLD_POWER] = 48'(threshold_pow_1);
+    registers_1[REG_THRESHOLD_AMP]   = 48'(threshold_amp_1);
+    registers_1[REG_POWER_PRE]       = power_pre_1;
+    registers_1[REG_POWER_POST]      = power_post_1;
+    registers_1[REG_PEAKS]           = 48'(peaks_1);
+    registers_1[REG_PEAKS_MISSED]    = 48'(peaks_missed_1);
+    registers_1[REG_SAMPLES_CLIPPED] = 48'(samples_clipped_1);
   end
 
   always_comb begin
-    case (data_pin[5:4])
-      2'd0    : readback = {16'd0, readback_0};
-      2'd1    : readback = {16'd0, readback_1};
-      default : readback = {32'd0, readback_shared};
-    endcase
+    registers_shared[REG_IDENT[1:0]]          = {24'd0, 4'(ENGINES), cfg_instance_id};
+    registers_shared[REG_PACKET_ERRORS[1:0]]  = packet_errors;
+    registers_shared[REG_WINDOW_REJECTS[1:0]] = window_rejects;
+    registers_shared[REG_READS_DROPPED[1:0]]  = reads_dropped;
   end
+
+  always_comb begin
+    readback = 64'd0;
+    for (int k = 0; k < 16; k++) begin
+      readback = readback | ({64{select_0[k]}} & 64'(registers_0[k]));
+      readback = readback | ({64{select_1[k]}} & 64'(registers_1[k]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      readback = readback | ({64{select_shared[k]}} & 64'(registers_shared[k]));
+    end
+  end
+
 
   // ----------------------------------------------------------------
   // Response unit

@@ -244,18 +244,26 @@ module cfr_histogram (
   end
 
   // ----------------------------------------------------------------
-  // Flush selection, round robin
+  // Flush selection, round robin in two levels
   // ----------------------------------------------------------------
 
-  logic [BINS-1:0] eligible;
-  logic [BINS-1:0] upper_mask;
-  logic [BINS-1:0] upper;
-  logic [BINS-1:0] first_upper;
-  logic [BINS-1:0] first_any;
+  logic [GROUP_SIZE-1:0]             above_last;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] ready;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] ready_above;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] local_pick;
+  logic [GROUPS-1:0][3:0]            local_index;
+  logic [GROUPS-1:0][1:0]            local_amount;
+  logic [GROUPS-1:0]                 group_ready;
+  logic [GROUPS-1:0]                 group_upper;
+  logic [GROUPS-1:0]                 group_win;
+  logic [GROUPS-1:0]                 group_grant;
+
+  logic            any_ready;
   logic            take_accept;
+  logic            take_enable;
   logic [6:0]      grant_bin;
   logic [1:0]      grant_amount;
-  logic [6:0]      pointer;
+  logic [6:0]      last_bin;
 
   logic            take_valid;
   logic [6:0]      take_bin;
@@ -264,46 +272,81 @@ module cfr_histogram (
   logic            flush_read;
   logic            sweep_active;
 
-  function automatic logic [BINS-1:0] first_one(input logic [BINS-1:0] request);
-    logic [BINS-1:0] below;
+  function automatic logic [GROUP_SIZE-1:0] first_one(input logic [GROUP_SIZE-1:0] request);
+    logic [GROUP_SIZE-1:0] below;
     below = request << 1;
-    for (int s = 1; s < BINS; s = s * 2) begin
+    for (int s = 1; s < GROUP_SIZE; s = s * 2) begin
       below = below | (below << s);
     end
     return request & ~below;
   endfunction
 
-  // Flushes wait for the sweep so that no flush write lands on a word the sweep has yet to clear
+  // Bins after the last grant come first
   always_comb begin
-    for (int b = 0; b < BINS; b++) begin
-      eligible[b]   = (|pending[b]) & ~busy[b] & ~sweep_active;
-      upper_mask[b] = (7'(b) >= pointer);
+    for (int j = 0; j < GROUP_SIZE; j++) begin
+      above_last[j] = (4'(j) > last_bin[3:0]);
     end
   end
 
-  assign upper       = eligible & upper_mask;
-  assign first_upper = first_one(upper);
-  assign first_any   = first_one(eligible);
+  // Pick within each group
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int j = 0; j < GROUP_SIZE; j++) begin
+        ready[g][j] = (|pending[g * GROUP_SIZE + j]) & ~busy[g * GROUP_SIZE + j];
+      end
+      ready_above[g] = ready[g] & above_last;
+      group_ready[g] = |ready[g];
+
+      if (3'(g) == last_bin[6:4]) begin
+        group_upper[g] = |ready_above[g];
+        local_pick[g]  = (|ready_above[g]) ? first_one(ready_above[g]) : first_one(ready[g]);
+      end else begin
+        group_upper[g] = group_ready[g] & (3'(g) > last_bin[6:4]);
+        local_pick[g]  = first_one(ready[g]);
+      end
+
+      local_index[g]  = 4'd0;
+      local_amount[g] = 2'd0;
+      for (int j = 0; j < GROUP_SIZE; j++) begin
+        local_index[g]  = local_index[g] | ({4{local_pick[g][j]}} & 4'(j));
+        local_amount[g] = local_amount[g] | ({2{local_pick[g][j]}} & pending[g * GROUP_SIZE + j]);
+      end
+    end
+  end
+
+  // Pick the group
+  assign group_win   = (|group_upper) ? GROUPS'(first_one(GROUP_SIZE'(group_upper)))
+                                      : GROUPS'(first_one(GROUP_SIZE'(group_ready)));
+  assign any_ready   = |group_ready;
   assign take_accept = ~take_valid | flush_read;
-  assign grant       = take_accept ? ((|upper) ? first_upper : first_any) : '0;
+
+  // Flushes wait for the sweep so that no flush write lands on a word
+  // the sweep has yet to clear. The hold is applied to the grant, not
+  // to each bin, to keep the sweep flag off the selection path.
+  assign take_enable = take_accept & ~sweep_active;
 
   always_comb begin
     grant_bin    = 7'd0;
     grant_amount = 2'd0;
-    for (int b = 0; b < BINS; b++) begin
-      grant_bin    = grant_bin | ({7{grant[b]}} & 7'(b));
-      grant_amount = grant_amount | ({2{grant[b]}} & pending[b]);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_grant[g] = take_enable & group_win[g];
+      grant_bin      = grant_bin | ({7{group_win[g]}} & {3'(g), local_index[g]});
+      grant_amount   = grant_amount | ({2{group_win[g]}} & local_amount[g]);
+      for (int j = 0; j < GROUP_SIZE; j++) begin
+        grant[g * GROUP_SIZE + j] = group_grant[g] & local_pick[g][j];
+      end
     end
   end
 
+  // A wipe leaves the last grant at bin 127, so the search restarts at bin 0
   always_ff @(posedge clk) begin
     if (wipe) begin
       take_valid <= 1'b0;
-      pointer    <= 7'd0;
+      last_bin   <= 7'd127;
     end else if (take_accept) begin
-      take_valid <= |eligible;
-      if (|eligible) begin
-        pointer <= grant_bin + 7'd1;
+      take_valid <= any_ready & ~sweep_active;
+      if (any_ready && !sweep_active) begin
+        last_bin <= grant_bin;
       end
     end
   end

@@ -97,18 +97,23 @@ module cfr_window_engine (
   end
 
   // ----------------------------------------------------------------
-  // Data register
+  // Tap register
   // ----------------------------------------------------------------
 
   // The depth and shape are copied at tap 0 and held for the whole
   // window, so a new claim at tap 63 cannot change a gain in flight.
-  logic [27:0] word;
-  logic        word_valid;
+  // The shape picks the tap half as the word leaves the memory, so
+  // the select stays out of the multiplier stage.
+  logic        shape_next;
+  logic [13:0] tap;
+  logic        tap_loaded;
   logic [15:0] depth_word;
   logic        shape_word;
 
+  assign shape_next = read_first ? shape_claimed : shape_word;
+
   always_ff @(posedge gated_clk) begin
-    word <= read_data;
+    tap <= shape_next ? read_data[27:14] : read_data[13:0];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -120,9 +125,9 @@ module cfr_window_engine (
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      word_valid <= 1'b0;
+      tap_loaded <= 1'b0;
     end else begin
-      word_valid <= read_valid;
+      tap_loaded <= read_valid;
     end
   end
 
@@ -130,16 +135,18 @@ module cfr_window_engine (
   // Gain
   // ----------------------------------------------------------------
 
-  logic [13:0] tap;
-  logic [29:0] product;
-  logic [16:0] product_shifted;
+  // depth × tap is kept as two 16 × 7 products. The low 7 bits of the
+  // low product never reach the gain, so they are not stored.
+  logic [22:0] product_high;
+  logic [22:0] product_low;
+  logic [15:0] product_low_upper;
   logic        product_valid;
 
-  assign tap     = shape_word ? word[27:14] : word[13:0];
-  assign product = depth_word * tap;
+  assign product_low = depth_word * tap[6:0];
 
   always_ff @(posedge gated_clk) begin
-    product_shifted <= product[29:13];
+    product_high      <= depth_word * tap[13:7];
+    product_low_upper <= product_low[22:7];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -147,16 +154,24 @@ module cfr_window_engine (
       product_valid <= 1'b0;
       tap_valid     <= 1'b0;
     end else begin
-      product_valid <= word_valid;
+      product_valid <= tap_loaded;
       tap_valid     <= product_valid;
     end
   end
 
+  // The gain is 32768 - (depth × tap) / 2^13, rounded down and
+  // clamped at 0. With p = (depth × tap) / 2^7 it equals
+  // (2^21 + 63 - p) / 2^6, so one subtraction gives both the gain
+  // and the sign that clamps it.
+  logic [24:0] remainder;
+
+  assign remainder = 25'd2097215 - 25'(product_high) - 25'(product_low_upper);
+
   always_ff @(posedge gated_clk) begin
-    if (product_shifted > 17'd32768) begin
+    if (remainder[24]) begin
       tap_gain <= 16'd0;
     end else begin
-      tap_gain <= 16'd32768 - product_shifted[15:0];
+      tap_gain <= remainder[21:6];
     end
   end
 
