@@ -61,13 +61,13 @@ of its window.
    Power p = I² + Q²                           2       2
    Local maximum, waits for p[n + 1]           2       4
    Normalise p and look up the seed            2       4
-   Newton step                                 5       9
-   Clip gain r and depth d                     2       11
+   Newton step                                 4       8
+   Clip gain r and depth d                     3       11
    Claim engine, register SRAM address         1       12
    SRAM read, data register captures rd_out    2       14
    Product d × w[t] and gain g                 2       16
-   Minimum of the active gains                 1       17
-   Half window, tap 32 reaches sample n        32      49
+   Half window, tap 32 reaches sample n        32      48
+   Minimum of the active gains and r           1       49
    Gain multiply                               2       51
    Round half up and saturate                  1       52
    Output register                             1       53
@@ -78,11 +78,11 @@ SRAM is synchronous, so a read costs two edges. The address is registered
 at edge 12, the macro samples it at edge 13, and the data register captures
 ``rd_out`` at edge 14.
 
-Tap t of a window lands on sample n − 32 + t. Tap 0 of the window of peak n
-leaves the minimum at edge 17, so tap 32 leaves it at edge 49, where it
-must meet sample n. The sample delay line therefore has 49 stages, and the
-clip gain r, which is ready at edge 11, is delayed by 38 stages so that it
-joins the minimum at edge 49 as well. The output register is loaded at edge
+Tap t of a window lands on sample n − 32 + t. The gain of tap 0 of the
+window of peak n is ready at edge 16, so the gain of tap 32 is ready at
+edge 48, where it must meet sample n. The sample delay line therefore has
+48 stages, and the clip gain r, which is ready at edge 11, is delayed by 37
+stages so that both join the minimum at edge 49. The output register is loaded at edge
 53, which is the latency. Seven clocks remain under the limit of 60. They
 may be spent only on retiming that placed timing asks for, and every
 branch and instance must keep one latency.
@@ -113,10 +113,12 @@ to edge 11. From there the clip gain r carries its effect to the output.
 --------------------------
 
 ``cfr_rsqrt`` computes r and d for every sample, as in the data path
-arithmetic, section 3. Normalisation and the 48-entry seed table take two
-stages. The Newton step contains three multiplies in a chain and takes five
-stages. The product T_amp × y1, the shift and the limit to 1.0 take the
-last two.
+arithmetic, section 3. Normalisation and two 48-entry tables take two
+stages. The tables hold the seed y0 and its scaled square t1, so the
+Newton step has two multiplies in a chain, each split into two registered
+partial products and their sum, and takes four stages. The product
+T_amp × y1 is formed the same way in two stages, and the shift and the
+limit to 1.0 take the last.
 
 3.4 Engine allocation
 ---------------------
@@ -160,10 +162,11 @@ engine leaves at T. The product is rounded once, after the minimum.
 3.7 Delay lines
 ---------------
 
-``cfr_delay_line`` holds the valid bit, I and Q (33 bits) for 49 stages and
-r (16 bits) for 38 stages, as derived in section 2.1. The enable and
-histogram enable bits of each sample travel with it. The data flops have no
-reset. The valid flops are reset.
+``cfr_delay_line`` holds I and Q (32 bits) for 48 stages and r (16 bits)
+for 37 stages, as derived in section 2.1. The valid, enable, histogram
+enable and interval marker bits of each sample travel beside it in the
+branch's control pipeline. The data flops have no reset. The valid flops
+are reset.
 
 3.8 Meters
 ----------

@@ -15,11 +15,14 @@ export PLATFORM          = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES     ?= $(sort $(wildcard $(CFR_ROOT)/rtl/*.sv))
 export SDC_FILE           = $(CFR_ROOT)/constraints/cfr_func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 813.8
+# ABC maps every path just inside the period it is given, which leaves
+# nothing for wires, uncertainty and derate. It gets 600 ps of the
+# 813.8 ps period so that placed paths keep about 200 ps for those.
+export ABC_CLOCK_PERIOD_IN_PS = 600
 
 # slang sees only the Liberty cells of ADDITIONAL_LIBS, so the ICG
 # that cfr_clock_gate instantiates is named as a black box.
-export SYNTH_BLACKBOXES   = ICGx1_ASAP7_75t_R
+export SYNTH_BLACKBOXES   = ICGx1_ASAP7_75t_L
 
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
                             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -34,10 +37,10 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
 # every path for the wrong corner.
 export CORNER             = WC
 
-# LVT comes first, so flops and clock buffers are LVT. SLVT is left
-# out here because the first synthesis with it mapped 26% of the cells
-# to SLVT, over the 25% limit. Placement repair may still swap to it.
-export ASAP7_USE_VT       = LVT RVT
+# LVT only. With SLVT as well, ABC mapped 26% to 40% of the cells to
+# SLVT, over the 25% limit, so SLVT enters only through the Vt swaps
+# of placement repair, on the paths that need it.
+export ASAP7_USE_VT       = LVT
 
 # Keep every module, small ones too, so placement and reports can
 # group cells by unit.
@@ -46,9 +49,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # The stock FAx1/HAxp5 adder map and the synth-internal ABC pass
 # leave the multipliers about 160 ps short at this period. ABC runs
-# once, after flop mapping, with the speed script.
+# once, after flop mapping, with the speed script. Multipliers are
+# Booth encoded: the default array mapping left a 16 x 16 product
+# 120 ps slower in the reciprocal square root.
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -booth
 export ABC_AREA           = 0
 
 export SYNTH_REPEATABLE_BUILD = 1
