@@ -15,8 +15,9 @@ EXTRA_RTL    ?=
 RTL          := $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
 
 # The platform sets DONT_USE_CELLS itself, so it only takes effect
-# from the command line. DFFHQx4 has no scan twin.
-DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# from the command line. DFFHQx4 has no scan twin, and synthesis maps
+# to LVT alone.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME         := /usr/bin/time -f "%e s, %M kB"

@@ -36,17 +36,19 @@ named by its test (``+test=NAME``) in the Martingale-CFR test plan.
      - serious
      - The clip is the gain r = T/\|x\| inside the minimum of the gains,
        so the magnitude is limited to T and the phase is kept. It is
-       counted when r is below the window gain. r is delayed 38 stages
-       with the sample.
+       counted when r is below the window gain. r is delayed 37 stages
+       with the sample. The accuracy of r is that of one Newton step: at
+       T_amp = 16384 a clipped sample leaves between 6.8 LSB below and
+       1.05 LSB above T, and the DR-1 sample leaves 0.4 LSB below it.
      - engine_exhaustion
    * - DR-2
      - The stage budget left out the SRAM's own clock edge. The address
        registered at edge 12 is sampled at 13 and the data captured at
        14, so tap 32 met sample n + 1 and \|y[n]\| left 40 LSB above T.
      - serious
-     - The read takes two edges, gains are ready at edge 17, the delay
-       line has 49 stages and the latency is 53 clocks (specification,
-       section 2.1).
+     - The read takes two edges, the gain of tap 32 is ready at edge 48,
+       the delay line has 48 stages, the minimum is taken at edge 49 and
+       the latency is 53 clocks (specification, section 2.1).
      - isolated_peak
    * - DR-3
      - Gated groups (configuration registers, meters, histogram low

@@ -19,8 +19,9 @@ packets and registers in the interface specification.
 2 Hand-off views
 ================
 
-The Makefile builds every view from the routed database. The views are
-listed below.
+The Makefile is to build every view from the routed database. The flow
+ends at detailed placement today, so none of these views exists yet. The
+views are listed below.
 
 .. table:: Hand-off views
 
@@ -45,11 +46,11 @@ timing of the macro within 10 ps at each of the three corners.
 
 The instances are stacked in one column at the same x, with the same
 orientation. The west and east edges share one grid of 87 pin slots at a
-pitch of 1.152 µm, and every east pin has the slot and layer of its west
+pitch of 1.536 µm, and every east pin has the slot and layer of its west
 counterpart. Each branch bus therefore runs straight across the column
 from the interpolator to the framer, on M4 and M6 alternately. The four
 slots of ``cfg_instance_id`` are empty on the east edge. The slot of every
-bit is given in the pin-order file.
+bit will be given in the pin-order file, and ``flow/io_pins.tcl`` sets it.
 
 The north pins are on M5. ``clk`` is at the centre of the north edge.
 
@@ -57,10 +58,10 @@ The north pins are on M5. ``clk`` is at the centre of the north edge.
 ========================
 
 The macro uses M1 to M7 for signals. It leaves one third of the M7 tracks
-free of every shape for array wiring, in bands that repeat every 168 M7
-tracks (10.752 µm), as described in the specification, section 5.5.
-Counted from the macro origin, band p covers the M7 track centres from
-0.016 + 10.752 p µm to 3.536 + 10.752 p µm. The macro origin must be
+free of every shape for array wiring, in bands that repeat every 150 M7
+tracks (9.6 µm), as described in the specification, section 5.5. Counted
+from the macro origin, band p covers the M7 track centres from
+0.016 + 9.6 p µm to 3.152 + 9.6 p µm. The macro origin must be
 placed on the chip's M7 track grid so that these tracks line up. M8 and M9
 are left to the chip.
 
@@ -68,7 +69,7 @@ are left to the chip.
 =======
 
 The supply pins are the M7 straps of ``VDD`` and ``VSS``, one pair in
-every 10.752 µm period, over the full height of the macro. The chip's M8
+every 9.6 µm period, over the full height of the macro. The chip's M8
 straps must cross them at a pitch of at most 10 µm per net, with a via
 stack at every crossing. The IR analysis of the macro takes its power
 sources only at these crossings. If the chip's M8 pitch is coarser, the

@@ -372,23 +372,25 @@ simulation expects it so. The SRAMs are not part of any chain.
 The outline follows from the cell area of the first synthesis. The area of
 standard cells and SRAMs divided by the core area is 54%, and the core is
 1.4 times as wide as it is tall. Both figures are fixed at RTL freeze. The
-estimate below uses the planned cell count.
+outline below comes from the synthesis of run 1 (commit ee6d691).
 
-.. table:: Outline estimate
+.. table:: Outline
 
    ===========================================  ====================
    Item                                         Value
    ===========================================  ====================
-   Standard cells, about 52,000                 9,000 µm²
-   Six fakeram7_64x28, 14.63 × 6.00 µm each     527 µm²
-   Two fakeram7_128x64, 16.72 × 21.60 µm each   722 µm²
-   Core area at 54%                             18,980 µm²
-   Core width × height at 1.4:1                 163.0 × 116.4 µm
+   Standard cells after synthesis               12,451.6 µm²
+   Six fakeram7_64x28, 14.63 × 6.00 µm each     526.7 µm²
+   Two fakeram7_128x64, 16.72 × 21.60 µm each   722.3 µm²
+   Core area at 54%                             25,371 µm²
+   Core height, 500 rows of 0.27 µm             135.00 µm
+   Core width, rounded to the site              187.92 µm
+   Die, with a margin of 1.08 µm                190.08 × 137.16 µm
    ===========================================  ====================
 
-The floorplan script computes the outline from the synthesised area by
-this rule. The coordinates in the rest of this section are for the
-estimated outline.
+The height of 134.6 µm that 1.4 : 1 gives is rounded to 500 rows. The row
+count is kept at 4 modulo 8, so that the SRAM pins of both halves land on
+M4 tracks, and the aspect ratio comes to 1.392.
 
 5.2 Branches and centre band
 ----------------------------
@@ -401,10 +403,10 @@ output registers, with the meters and histogram logic around the histogram
 SRAM. Input registers are placed at the west edge and output registers at
 the east edge.
 
-A band about 5 µm high along the horizontal centre line holds the
-configuration handler and the threshold unit (about 2,500 cells at the
-core utilisation). The band runs the full width, because ``cfg_in``
-enters at the west edge and ``cfg_out`` leaves at the east edge.
+The configuration handler and the threshold unit are placed along the
+horizontal centre line, between the configuration pins in the middle of
+the west and east edges. No region fences them. The pins and the SRAMs
+lead the placer, which is not timing driven.
 
 5.3 SRAMs
 ---------
@@ -415,31 +417,32 @@ vertical edge on M4, which faces west in R0. The macros are therefore only
 mirrored (R0, MY, MX, R180) and never rotated, with the pin edge toward the
 logic that uses it.
 
-The window SRAMs of a branch form one row across the middle third,
-divided by a gap of 10 µm at the centre of the edge. The north gap holds
-the ``clk`` pin and the clock root buffer, and the south gap is kept for
-symmetry. The first half of the engines (rounded up) lie west of the gap
-and the rest east of it. On each side the SRAM next to the gap has its pins
-toward the gap and the outer SRAM is placed back to back with it. The
-histogram SRAM lies in the east third with its pins toward the west, at
-least 15 µm from the east edge so that the east pins beside it stay
-reachable.
+The window SRAMs of a branch form one row at the centre of the edge,
+divided by a gap of 8 µm at the centre. The north gap holds the ``clk``
+pin and the clock root buffer, and the south gap is kept for symmetry.
+Engines 0 and 1 lie west of the gap, back to back, and engine 2 lies east
+of it. The SRAMs next to the gap have their pins toward it. The histogram
+SRAM lies in the east third with its pins toward the west, 18 µm from the
+east edge of the core so that the east pins beside it stay reachable.
 
 The placement for ``ENGINES`` = 3 is given in the table below.
 
-.. table:: SRAM placement at the estimated outline
+.. table:: SRAM placement
 
    ================  =========  =========  ===============  ============
    SRAM              Branch 0   Branch 1   x range (µm)     Pins face
    ================  =========  =========  ===============  ============
-   Engine 0 window   R0         MX         47.2 to 61.9     west
-   Engine 1 window   MY         R180       61.9 to 76.5     east, gap
-   Engine 2 window   R0         MX         86.5 to 101.1    west, gap
-   Histogram         R0         MX         131.3 to 148.0   west
+   Engine 0 window   R0         MX         61.78 to 76.41   west
+   Engine 1 window   MY         R180       76.41 to 91.04   east, gap
+   Engine 2 window   R0         MX         99.04 to 113.67  west, gap
+   Histogram         R0         MX         154.28 to 171.00 west
    ================  =========  =========  ===============  ============
 
-Every SRAM has a placement halo of 2 µm, except on the side that touches
-the core edge or a neighbouring SRAM.
+The three window SRAMs span 51.9 µm, more than the middle third of
+62.6 µm can hold with the gap at its exact centre and the two engines
+west of it, so engine 0 starts about 2 µm west of the third. Every SRAM
+has a placement halo of 2 µm, except on the side that touches the core
+edge or a neighbouring SRAM.
 
 5.4 Pins
 --------
@@ -447,12 +450,13 @@ the core edge or a neighbouring SRAM.
 Both side edges use one grid of 87 pin slots, so that every east pin has
 the offset and the layer of its west counterpart (``tx0_in_i[5]`` and
 ``tx0_out_i[5]``) and every branch bus runs straight across the column.
-The slot pitch is 1.152 µm. This is 24 M4 tracks and 18 M6 tracks, and 87
-slots span 99.1 µm, centred on the edge with about 8.6 µm to spare at each
-end. Slots alternate between M4 and M6, starting with M4 at the north end.
+The slot pitch is the largest multiple of the 0.064 µm M6 pitch that fits
+87 slots on the core height, 1.536 µm, and the grid of 132.1 µm is centred
+on the edge. Slots alternate between M4 and M6, starting with M4 at the
+north end, and an M4 slot moves to the nearest M4 track.
 
 The groups are assigned to slots as in the table below, counted from the
-north end.
+north end. Each bus is placed with its most significant bit to the north.
 
 .. table:: Side pin slots
 
@@ -466,12 +470,12 @@ north end.
    ========  ======================================  ====================================
 
 The configuration lanes occupy the middle of the edge, next to the centre
-band. The pin-order file gives the slot of every bit.
+line. The script flow/io_pins.tcl sets the slot of every bit.
 
 The north pins are on M5. ``clk`` is in the centre gap of the SRAM row.
-``scan_in`` is placed west of the window SRAMs, and ``scan_out``,
-``rst_n`` and ``scan_en`` between the window SRAMs and the histogram SRAM,
-clear of every halo.
+``rst_n``, ``scan_en`` and ``scan_in`` run from west to east in the widest
+gap west of ``clk``, and ``scan_out`` in the widest gap east of it, clear
+of every halo.
 
 5.5 Power grid
 --------------
@@ -487,19 +491,19 @@ used by the macro.
    M1, M2  horizontal  followpins along the rows                    0.54 µm
    M5      vertical    core straps, VDD and VSS pair                5.4 µm
    M6      horizontal  core straps, VDD and VSS pair                5.4 µm
-   M7      vertical    macro supply pins, one VDD and one VSS       10.752 µm
+   M7      vertical    macro supply pins, one VDD and one VSS       9.6 µm   
    ======  ==========  ===========================================  ==========
 
 The chip reserves one third of the M7 tracks across the macro for array
-wiring. The macro divides its width into periods of 168 M7 tracks
-(10.752 µm at the 0.064 µm pitch), counted from the west edge, and leaves
-the first 56 tracks (3.584 µm) of every period free of every shape,
-signal or supply. A partial period at the east edge is reserved up to
-56 tracks as well, which keeps the reserved share at one third or more
-for any width. The VDD strap is placed in the middle third of each period
-and the VSS strap in the last third. The reserved bands carry a routing
-blockage during the flow and are free of obstruction in the LEF. The
-macro routes signals on M1 to M7.
+wiring. The macro divides its width into periods of 150 M7 tracks (9.6 µm
+at the 0.064 µm pitch), counted from the west edge of the die, and leaves
+the first 50 tracks (3.2 µm) of every period free of every shape, signal or
+supply. VDD is centred on track 75 and VSS on track 125 of each period,
+with straps 0.544 µm wide. With the partial period at the east end, 33.7%
+of the width stays free. The reserved bands carry a routing blockage during
+the flow and are free of obstruction in the LEF. The macro routes signals
+on M1 to M7. M5 straps at a pitch of 1.2 µm cross the M4 supply rails of
+every SRAM and reach the M6 straps.
 
 The static IR drop is limited to 2% of the supply per rail, which is
 12.6 mV at 0.63 V. The analysis feeds each rail only at the points where
@@ -625,15 +629,33 @@ without them. A count above 56,800 selects 2 and a count below 47,200
 selects 4.
 
 The first synthesis count and the resulting choice are recorded below.
+The count comes from the first synthesis of the full RTL of commit
+e4ff4eb with the flow of commit ee6d691 (run 1 of the run table in
+runs/).
 
 .. table:: Engine count at the first synthesis
 
    ==========================================================  ============
    Item                                                        Value
    ==========================================================  ============
-   Logic cells at ``ENGINES`` = 3, buffers excluded
-   ``ENGINES`` chosen
+   Cells at ``ENGINES`` = 3, all                               98,321
+   Logic cells at ``ENGINES`` = 3, buffers excluded            80,768
+   Flops                                                       13,220
+   Logic cells of one window engine, buffers excluded          about 1,450
+   ``ENGINES`` chosen                                          3
    ==========================================================  ============
+
+The count lies 28,800 cells above the planned 52,000, so the rule above
+selects 2. ``ENGINES`` = 3 is kept all the same, because the excess does
+not come from the engines. One engine maps to about 1,450 logic cells,
+below the 2,400 of the estimate, and removing one engine per branch would
+save about 2,900 cells and two of the eight SRAMs while leaving the count
+near 78,000. The excess lies in the histogram (about 11,300 logic cells
+per branch against 5,000, most of it the 1,024 low counters and their
+enable multiplexers, since the ASAP7 flops have no enable), in the squares
+of the two power units per branch, and in the gain combiner. A smaller
+engine count would cut function without bringing the design near its
+planned size, so the deviation is recorded instead.
 
 8 Verification
 ==============

@@ -37,10 +37,12 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
 # every path for the wrong corner.
 export CORNER             = WC
 
-# LVT only. With SLVT as well, ABC mapped 26% to 40% of the cells to
-# SLVT, over the 25% limit, so SLVT enters only through the Vt swaps
-# of placement repair, on the paths that need it.
-export ASAP7_USE_VT       = LVT
+# LVT only: the RVT views stay loaded because the port constraints name
+# BUFx4_ASAP7_75t_R as the driver, and the Makefile holds RVT cells as
+# don't-use for synthesis. With SLVT as well, ABC mapped 26% to 40% of
+# the cells to SLVT, over the 25% limit, so SLVT enters only through the
+# Vt swaps of placement repair, on the paths that need it.
+export ASAP7_USE_VT       = LVT RVT
 
 # Keep every module, small ones too, so placement and reports can
 # group cells by unit.
