@@ -78,13 +78,15 @@ module cfr_branch
   logic        terminal;
   logic        last_next;
 
-  assign accept         = in_valid & rst_n_pin & ~rst_local;
+  // Samples taken in the four clocks that the reset tree needs are
+  // flushed by the stage-4 reset before they reach any count, and the
+  // output register blocks them at the pin, so rst_n_pin stays off this path.
+  assign accept         = in_valid & ~rst_local;
   assign interval_first = interval_count == 16'd0;
   assign current_n      = interval_first ? cfg_interval : interval_n;
   assign last_next      = accept & terminal;
 
-  // terminal is registered one count ahead, so only the accept gate
-  // follows the late rst_n pin. The limit 2^(N + 8) - 1 is never 0,
+  // terminal is registered one count ahead. The limit 2^(N + 8) - 1 is never 0,
   // so the stale length held at count 0 cannot raise it early.
   // N - 8 = 8 shifts the 1 out of 16 bits, which gives the all-ones limit.
   assign count_before_last = (16'd256 << interval_n) - 16'd2;
