@@ -68,6 +68,9 @@ $(BUILD)/1_synth.odb: $(STAMPS)/synth
 	cp $(ORFS_WORK)/reports/asap7/cfr/base/synth_stat.txt $(LOGS)/synth_stat.txt
 	@echo "synth: $$(cat $(LOGS)/synth.time)"
 
+# The netlist is copied with the database
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.odb ;
+
 synth: $(BUILD)/1_synth.odb
 
 # ==================================================================
@@ -189,9 +192,25 @@ early: $(BUILD)/4_ci_place.odb
 # Continuous integration: the function checks beside the flow through
 # global placement, then the early sign-off and the floorplan check
 ci:
-	$(MAKE) model-test
+	$(MAKE) model-test reset-sim
 	$(MAKE) -j2 function ci-place
 	$(MAKE) early ci-check
 
 signoff: $(BUILD)/8_final.gds
 	$(SIGNOFF)
+
+# ==================================================================
+# Reset and scan simulations
+# ==================================================================
+
+# Placed database for the scan shift simulation. Neither target
+# builds the flow, so the database must already exist.
+SCAN_DB      ?= $(BUILD)/4_place.odb
+
+.PHONY: reset-sim scan-sim
+
+reset-sim:
+	tests/reset/run_reset.sh build/reset
+
+scan-sim:
+	$(PYTHON) tests/scan/run_scan.py --db $(SCAN_DB) --out build/scan

@@ -283,3 +283,119 @@ after edge n + 53. ``cfg_out_valid`` is high at the edges of each listed
 response and low at every other edge, and ``cfg_out_data`` is 0 while it is
 low. Data on a lane whose valid is low carry random values in the packets,
 reset_traffic and corners runs and must be ignored.
+
+7 Reset and scan simulations
+============================
+
+Two simulations outside the case runs check what the two-state bench
+cannot see: unknown values after reset, and the scan chains of the
+placed netlist. They belong to the sign-off and are not part of CI.
+
+7.1 Four-state reset simulation
+-------------------------------
+
+The four-state reset simulation runs the RTL of ``design.json`` with the
+SRAM models of ``tb/sram/`` in Icarus Verilog 13 (``iverilog -g2012``).
+The testbench is ``tests/reset/cfr_reset_tb.sv``. The clock gates use the
+platform's RVT model of ICGx1 with its latch primitive, copied at run time
+into ``build/reset/`` under the LVT name that the RTL instantiates.
+Icarus rejects a variable select of both dimensions of a 2-D packed
+array, so ``cfr_histogram.sv`` is compiled from a copy in
+``build/reset/`` in which the arrays ``ready`` and ``local_pick`` have an
+unpacked outer dimension. Every use of them indexes that dimension first,
+so the copy behaves as the RTL.
+
+Every input except ``clk``, ``scan_en`` (0) and the strap (instance 9)
+starts unknown. ``rst_n`` is unknown at edges 0 and 1 and low at edges 2
+to 7, so that L = 2 and k = 8 in the terms of the interface specification,
+section 4. The sample valids stay unknown through k + 3 and
+``cfg_in_valid`` through k + 2, since those edges are ignored. Sample data
+are unknown whenever their valid is 0. The checks are listed below.
+
+.. table:: Reset simulation checks
+
+   ==================================  ==============================================
+   Item                                Check
+   ==================================  ==============================================
+   Control outputs                     tx0_out_valid, tx1_out_valid and cfg_out_valid
+                                       are never X or Z from edge L + 1, and 0 until k
+   Idle configuration lane             cfg_out_data is exactly 0 while cfg_out_valid
+                                       is 0, from edge k
+   Register map                        one READ_REG of each of the 26 registers, the
+                                       first at k + 4, equal to the reset value of the
+                                       interface specification, section 6 (IDENT
+                                       0x39 for ENGINES = 3)
+   Histograms                          READ_HIST of both branches returns 128 bins
+                                       of 0
+   Responses                           header at E + 4, 5 or 513 words, no word X
+   Sample data                         16 samples per branch through the disabled
+                                       branches leave unchanged at n + 54. Output
+                                       data may be X only while the valid is 0
+   ==================================  ==============================================
+
+The simulation covers finding DR-3. It is run with ``make reset-sim``,
+writes into ``build/reset/`` and takes about 3 s (1,381 edges). The
+current RTL passes. With the local reset removed from the enable of the
+configuration register gate, in a scratch copy, the first READ_REG returns
+X in its low word and the run fails with 92 errors.
+
+7.2 Scan shift simulation
+-------------------------
+
+The scan shift simulation shifts a pattern through all 16 chains of the
+placed netlist. ``flow/write_netlist.tcl`` writes the netlist of a copy of
+the placed database (``build/flow/4_place.odb`` unless ``SCAN_DB`` is set)
+into ``build/scan/``, without tap and filler cells. The netlist uses cells
+of all three threshold flavours, and the platform models only RVT, so
+``tests/scan/run_scan.py`` writes copies of the platform models for the L,
+R and SL names into ``build/scan/models/``. The SRAMs use the models of
+``tb/sram/``.
+
+The models have no delays, and a gated flop receives the clock some delta
+cycles after an ungated one. The copies therefore give every sequential
+output a delay of 20 ps, so that a flop never takes the new value of its
+neighbour in the same edge.
+
+The driver traces each chain in the netlist from ``scan_in[c]`` to
+``scan_out[c]`` through the SI pins, buffers and inverters. It fails on a
+break, a fork, a flop reached twice and a scan flop on no chain, and it
+checks that SE of every scan flop and clock gate is driven by ``scan_en``,
+also through the buffers that timing repair adds. It then
+passes the length and inversion parity of each chain to the testbench
+``tests/scan/cfr_scan_tb.sv``. Every SDFH stage inverts, so a chain of
+odd length returns its input inverted.
+
+The testbench holds ``scan_en`` at 1 and the clock at 10 ns. All flops
+start unknown. It shifts a single 1 into every chain, then a pseudo-random
+pattern as long as the longest chain plus 64 bits, then zeros until the
+pattern is out. The first known bit at ``scan_out[c]`` must be the 1 after
+exactly the traced length, with the traced parity, and every later bit
+must equal the bit shifted in that many cycles before, inverted for an
+odd parity. A broken chain returns no known bit, a stuck bit shows as a
+mismatch, and a wrong length fails both checks.
+
+The simulation is run with ``make scan-sim`` and writes into
+``build/scan/``. It needs the placed database and never builds it. The
+measured times of one run (Icarus, one thread) are listed below.
+
+.. table:: Scan simulation run time
+
+   ==========================================  ============  ============
+   Step                                        4_ci_place    4_place
+   ==========================================  ============  ============
+   Netlist from the database (OpenROAD)        21 s          29 s
+   Chain trace and models                      3 s           3 s
+   Compile                                     15 s          23 s
+   Simulation, 1,718 shift cycles              446 s         494 s
+   Total                                       7 min 44 s    9 min 11 s
+   ==========================================  ============  ============
+
+Nearly all of the simulation time is spent in the pseudo-random part, in
+which the logic behind every flop toggles. Both placements pass, with
+chains of 827 flops (0 to 3) and 826 flops (4 to 15), all 13,220 scan
+flops on a chain.
+
+A scratch copy of the netlist in which one flop in the middle of chain 5
+was changed to the falling-edge SDFLx1 failed with a measured length of
+825 against 826 and 457 of 892 pattern bits wrong. A copy with the first
+SI of chain 3 tied low failed in the chain trace.
