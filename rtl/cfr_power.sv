@@ -24,7 +24,8 @@ module cfr_power (
   logic        [14:0] high_square_q;
   logic        [15:0] low_square_i;
   logic        [15:0] low_square_q;
-  logic signed [17:0] cross_sum;
+  logic signed [16:0] cross_i;
+  logic signed [16:0] cross_q;
 
   assign high_i = in_i[15:8];
   assign high_q = in_q[15:8];
@@ -36,7 +37,8 @@ module cfr_power (
     high_square_q <= 15'(high_q * high_q);
     low_square_i  <= in_i[7:0] * in_i[7:0];
     low_square_q  <= in_q[7:0] * in_q[7:0];
-    cross_sum     <= 18'(high_i * low_i) + 18'(high_q * low_q);
+    cross_i       <= 17'(high_i * low_i);
+    cross_q       <= 17'(high_q * low_q);
   end
 
   // ----------------------------------------------------------------
@@ -50,7 +52,7 @@ module cfr_power (
   assign squares_q = {1'b0, high_square_q, low_square_q};
 
   always_ff @(posedge clk) begin
-    power <= squares_i + squares_q + (32'(cross_sum) <<< 9);
+    power <= squares_i + squares_q + (32'(cross_i) <<< 9) + (32'(cross_q) <<< 9);
   end
 
 endmodule
