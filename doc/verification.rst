@@ -78,16 +78,21 @@ The runs are listed in the table below.
    histogram          15        51,065   Worst case of the split bin counters on both
                                          branches at once, both read while stopped, then
                                          a clear and a sweep of every bin edge on branch 1.
-   shapes             10        3,662    Shape change inside a window, window writes against
+   shapes             10        4,154    Shape change inside a window, window writes against
                                          the busy and enable rules, three overlapping
-                                         shape-1 windows on both branches.
+                                         shape-1 windows on both branches, then shape 1
+                                         with non-zero end taps and engines 0, 1 and 2
+                                         claimed again as soon as they are free, with
+                                         the other shape each time.
    reset_traffic      12        5,588    Three resets in traffic on both streams and the
                                          configuration lane, shortest pulse.
-   corners            7         4,980    Half-LSB products, -32768, thresholds 0 and 1,
-                                         disabled branch with extremes and valid gaps.
+   corners            7         11,087   Half-LSB products, -32768, thresholds 0 and 1,
+                                         disabled branch with extremes and valid gaps,
+                                         then 6,000 clipped samples of distinct power
+                                         per branch over all 48 seed intervals.
    =================  ========  =======  ======================================================
 
-The runs add up to 113,626 edges and 5.7 MB of case files.
+The runs add up to 120,225 edges and 6.0 MB of case files.
 
 The histogram run drives the same fill into both branches, in parallel. It
 sends 256 rounds of one sample per bin, so that every low counter reaches
@@ -103,6 +108,48 @@ In the shapes run three pulses 14 samples apart claim engines 0, 1 and 2
 with shape 1, whose taps run from 0 to 8192. The generator asserts
 that a flipped tap bit 12 in the third window would change at least 20
 output samples on each branch.
+
+The shapes run then writes tap 0 = 6000 and tap 63 = 4000 into shape 1
+of both branches, which leaves shape 0 with zero end taps. Four rounds of
+three peaks follow on each branch, at offsets 0, 7 and 14 within a round,
+so that they claim engines 0, 1 and 2 in turn. The rounds start exactly 64
+samples apart, so that every engine is claimed again at the first sample
+at which it is free. Its new busy time then starts at edge n + 76 of its
+previous peak n, the last busy edge of the previous window. The rounds use shapes 0, 1, 0 and 1, and every engine
+therefore starts each window with a shape other than that of its previous
+window. The short offsets keep tap 0 of each new window clear of the deep
+taps of the other engines. The generator recomputes the gain at tap 0 of
+all 12 windows per branch with the shape of the previous window on the
+same engine and asserts that every one of them changes the output
+sample. With the tap-0 shape select of engine 1 of branch 0 inverted, the
+run fails in these rounds, while rounds 200 samples apart pass.
+
+The clip gain sweep at the end of the corners run limits every sample
+through the clip gain r. The samples of each branch have distinct powers
+and rise monotonically within each exponent, so that only the last sample
+of a segment is a peak. The first segment has powers in [2^29, 2^30) (odd
+exponent, seed intervals 32 to 63), and the second in [2^30, 2^31) (even
+exponent, seed intervals 16 to 31). The manual amplitude of each segment
+is listed below. It lies under the smallest amplitude of the segment, so
+that no sample escapes the clip.
+
+.. table:: Clip gain sweep
+
+   ======  ==============  ==============
+   Branch  T_amp, odd      T_amp, even
+   ======  ==============  ==============
+   0       21,000          31,500
+   1       22,500          32,500
+   ======  ==============  ==============
+
+Adding 32 to mh × t1 ahead of the shift raises t2 only where the low 16
+product bits lie within 32 of a carry into bit 16, and it moves y1 for
+just 16 values of mh over the whole range of normalised power. Each
+segment therefore holds three samples of every such mh in its range,
+chosen so that a t2 one higher changes the output. The generator adds 32
+to the product in a copy of the seed step and asserts, for each branch,
+that the output of samples outside every window changes for all 16
+values of mh and for at least 48 samples.
 
 In the mode_switch run branch 1 turns adaptive 3 samples after the end of
 its seventh interval, and branch 0 2 samples after the end of its first
@@ -170,7 +217,8 @@ The six rules below are shown by the runs named in the table.
          at k + 3, otherwise the packet is skipped
    4     Each interval uses the N in use at its first valid sample,  threshold_adapt
          also while the other branch's root is pending
-   5     The shape bit is latched at the claim for all 64 taps       shapes
+   5     The shape bit is latched at the claim for all 64 taps,      shapes
+         tap 0 included
    6     A branch that is manual at the last sample of interval j    mode_switch
          and turns adaptive before the pair of j is computed keeps
          the manual pair through interval j + 2
@@ -399,3 +447,29 @@ A scratch copy of the netlist in which one flop in the middle of chain 5
 was changed to the falling-edge SDFLx1 failed with a measured length of
 825 against 826 and 457 of 892 pattern bits wrong. A copy with the first
 SI of chain 3 tied low failed in the chain trace.
+
+8 Mutation check
+================
+
+The sign-off mutation check (``signoff run signoff/cfr.toml --only
+mutants``) replays the eleven runs against single-bit mutants of the RTL.
+The current runs catch 27 of the 30 mutants drawn over all modules (90 %,
+with 2 more proved equivalent) and all 20 control mutants (3 more proved
+equivalent). The three survivors are listed below.
+
+.. table:: Surviving mutants
+
+   ==========================================  ============================================
+   Mutant                                      Reason no run catches it
+   ==========================================  ============================================
+   Threshold unit clock gate enable stuck      The unit is clocked at every edge, which
+   at 1                                        changes power only
+   Bit 62 of the histogram SRAM write data     A bin must reach 2^62 counts before the bit
+   of branch 0 stuck at 0                      is written as 1
+   Bit 5 of the low partial product            Equivalent. The high partial product enters
+   mh × t1[7:0] of branch 0 stuck at 1         8 bits up, so bit 5 of the sum is bit 5 of
+                                               the low one, and setting it never carries
+                                               into bit 16. All 196,608 values of mh give
+                                               the same t2. The equivalence proof of the
+                                               check timed out
+   ==========================================  ============================================

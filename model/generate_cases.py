@@ -326,6 +326,20 @@ def control(enable=False, adaptive=False, shape=0, histogram=False, interval=8):
             | ((interval - 8) << 4))
 
 
+def rsqrt_carry(normal, extra):
+    # seed step with extra added to mh x t1 ahead of the >> 16
+    y0 = cfr.SEED[normal >> 26]
+    t1 = (y0 * y0) >> 14
+    t2 = ((normal >> 14) * t1 + extra) >> 16
+    return (y0 * (3 * (1 << 16) - t2)) >> 17
+
+
+def carry_gain(power, t_amp, extra):
+    k = (power.bit_length() - 1) >> 1
+    normal = power << (30 - 2 * k)
+    return min(cfr.GAIN_ONE, (t_amp * rsqrt_carry(normal, extra)) >> k)
+
+
 def peaks_of(model, branch):
     return sorted(edge for edge, s in model.traces[branch].items() if s.engine is not None)
 
@@ -859,6 +873,10 @@ def run_histogram():
     return case
 
 
+END_TAPS      = {0: 6000, 63: 4000}
+ROUND_OFFSETS = (0, 7, 14)
+
+
 def run_shapes():
     case = Case("shapes", instance=10, seed=909)
     case.setup()
@@ -911,12 +929,38 @@ def run_shapes():
     case.write(0x10 + cfr.AMPLITUDE, 16000, at=start + 1700)
     case.write(0x10 + cfr.CONTROL, control(enable=True, shape=1))
     case.write(cfr.CONTROL, control(enable=True, shape=1, histogram=True), at=start + 1860)
+
+    # Shape 1 gets non-zero end taps. Rounds of three peaks then follow each
+    # other by exactly 64 samples, so that every engine is claimed again at
+    # the first sample it is free, each time with the other shape.
+    case.cfg_at = start + length + 10
+    case.write(cfr.CONTROL, control())
+    case.write(0x10 + cfr.CONTROL, control())
+    case.cfg_at += cfr.CLAIM_DELAY + 2
+    for branch in (0, 1):
+        for tap, value in END_TAPS.items():
+            case.window(branch, tap, (value << 14) | SHAPE0[tap])
+    case.write(cfr.CONTROL, control(enable=True, histogram=True))
+    case.write(0x10 + cfr.CONTROL, control(enable=True))
+    second = case.cfg_at + 4
+    rounds = [80 + cfr.TAPS * r for r in range(4)]
+    for branch, amplitude in ((0, 21000), (1, 25000)):
+        values = tone(rounds[-1] + 160, 1500, step=0.017 + 0.01 * branch)
+        for first in rounds:
+            for offset in ROUND_OFFSETS:
+                add_pulse(values, first + offset, amplitude + 40 * offset,
+                          case.rng.uniform(0, 2 * math.pi), 1.0)
+        case.samples(branch, second, values)
+    for r, first in enumerate(rounds[1:], start=1):
+        case.write(cfr.CONTROL, control(enable=True, shape=r % 2, histogram=True),
+                   at=second + first - 30)
+        case.write(0x10 + cfr.CONTROL, control(enable=True, shape=r % 2))
     case.final_reads(histograms=(0,))
 
     model = case.finish()
     for branch in (0, 1):
         traces = model.traces[branch]
-        found = [n for n in peaks_of(model, branch) if n > start + 1900]
+        found = [n for n in peaks_of(model, branch) if start + 1900 < n < start + length]
         assert [traces[n].engine for n in found] == [0, 1, 2], (branch, found)
         assert all(traces[n].shape == 1 for n in found)
         assert all(abs(n - start - c) <= 1 for n, c in zip(found, triple)), found
@@ -924,7 +968,9 @@ def run_shapes():
         # a flipped tap bit 12 in engine 2 must show at the output
         n = found[2]
         depth = cfr.GAIN_ONE - traces[n].clip
-        taps = [(word >> 14) & cfr.TAP_MASK for word in model.windows[branch]]
+        loaded = [(word >> 14) & cfr.TAP_MASK for word in model.windows[branch]]
+        assert loaded[1:-1] == SHAPE1[1:-1] and {t: loaded[t] for t in END_TAPS} == END_TAPS
+        taps = SHAPE1
         assert min(taps) == 0 and max(taps) == 8192
         changed = 0
         for t in range(cfr.TAPS):
@@ -933,6 +979,37 @@ def run_shapes():
             if gain < sample.gain:
                 changed += (cfr.apply_gain(sample.i, gain), cfr.apply_gain(sample.q, gain)) != sample.out
         assert changed >= 20, (branch, changed)
+
+        # every new window must show the shape it claimed with, from tap 0 on
+        claims = [n for n in peaks_of(model, branch) if traces[n].engine >= 0]
+        fresh = [n for n in claims if n > second]
+        planned = [second + first + offset for first in rounds for offset in ROUND_OFFSETS]
+        assert fresh == planned, (branch, fresh)
+        assert [traces[n].engine for n in fresh] == [0, 1, 2] * len(rounds)
+        assert [traces[n].shape for n in fresh] == [r % 2 for r in range(len(rounds))
+                                                     for _ in ROUND_OFFSETS]
+        words = model.windows[branch]
+        for n in fresh:
+            previous = [c for c in claims if c < n and traces[c].engine == traces[n].engine][-1]
+            stale = traces[previous].shape
+            assert stale != traces[n].shape
+            assert n - previous == cfr.TAPS or n < second + rounds[1]
+            m = n - cfr.HALF_WINDOW
+            sample = traces[m]
+            gains = {}
+            for shape in (traces[n].shape, stale):
+                smallest = cfr.GAIN_ONE
+                for c in claims:
+                    tap = m - c + cfr.HALF_WINDOW
+                    if 0 <= tap < cfr.TAPS:
+                        used = shape if c == n else traces[c].shape
+                        word = (words[tap] >> (14 * used)) & cfr.TAP_MASK
+                        smallest = min(smallest, cfr.window_gain(cfr.GAIN_ONE - traces[c].clip, word))
+                gains[shape] = min(smallest, sample.clip)
+            assert gains[traces[n].shape] == sample.gain, (branch, n)
+            gain = gains[stale]
+            assert (cfr.apply_gain(sample.i, gain), cfr.apply_gain(sample.q, gain)) != sample.out, (
+                branch, n)
 
     traces = model.traces[0]
     assert [traces[n].shape for n in peaks[:6]] == [0, 1, 0, 0, 1, 0]
@@ -1001,6 +1078,68 @@ def run_reset_traffic():
     return case
 
 
+CARRY_STEPS = [mh for mh in range(1 << 16, 1 << 18)
+               if rsqrt_carry(mh << 14, 0) != rsqrt_carry(mh << 14, 32)]
+
+
+def normalised(power):
+    return power << (30 - 2 * ((power.bit_length() - 1) >> 1))
+
+
+def sweep_segment(rng, exponent, t_amp, count, used):
+    # Distinct powers of one exponent, ascending so that only the last is a
+    # peak. Three samples of every carry step are placed among them, chosen
+    # so that the carry moves their output.
+    shift = 30 - 2 * (exponent >> 1)
+    low, high = 1 << exponent, 1 << (exponent + 1)
+    chosen = []
+
+    def attempt(first, last):
+        radius = math.sqrt(rng.randrange(first, last))
+        phase = rng.uniform(0, 2 * math.pi)
+        i, q = round(radius * math.cos(phase)), round(radius * math.sin(phase))
+        power = cfr.sample_power(i, q)
+        if max(abs(i), abs(q)) > 32767 or not first <= power < last or power in used:
+            return None
+        return i, q, power
+
+    for mh in CARRY_STEPS:
+        first, last = (mh << 14) >> shift, ((mh + 1) << 14) >> shift
+        if not low <= first < high:
+            continue
+        picked = []
+        for _ in range(10000):
+            sample = attempt(first, last)
+            if sample is None:
+                continue
+            i, q, power = sample
+            kept = cfr.clip_gain(power, t_amp * t_amp, t_amp)
+            moved = carry_gain(power, t_amp, 32)
+            if all(cfr.apply_gain(v, kept) == cfr.apply_gain(v, moved) for v in (i, q)):
+                continue
+            used.add(power)
+            picked.append(sample)
+            if len(picked) == 3:
+                break
+        if len(picked) < 3:
+            raise ValueError("carry step %#x does not reach the output at T_amp %d" % (mh, t_amp))
+        chosen += picked
+
+    seeds = range((low << shift) >> 26, (high << shift) >> 26)
+    while len(chosen) < count:
+        index = rng.choice(seeds)
+        sample = attempt(max(low, (index << 26) >> shift), ((index + 1) << 26) >> shift)
+        if sample is not None:
+            used.add(sample[2])
+            chosen.append(sample)
+    return [(i, q) for i, q, _ in sorted(chosen, key=lambda sample: sample[2])]
+
+
+SWEEP_AMPLITUDES = ((21000, 31500), (22500, 32500))
+SWEEP_LENGTH     = 3000
+SWEEP_GAP        = 12
+
+
 def run_corners():
     case = Case("corners", instance=7, seed=1111)
     case.junk_lane = True
@@ -1067,9 +1206,45 @@ def run_corners():
         else:
             chunk.append((case.rng.randint(-3000, 3000), case.rng.randint(-3000, 3000)))
     case.samples(0, write + 4, chunk)
+
+    # clip gain sweep on both branches, odd then even exponent
+    case.cfg_at = max(case.cfg_at, case.last_valid() + 80)
+    case.write(cfr.AMPLITUDE, SWEEP_AMPLITUDES[0][0])
+    case.write(0x10 + cfr.AMPLITUDE, SWEEP_AMPLITUDES[1][0])
+    case.write(0x10 + cfr.CONTROL, control(enable=True, histogram=True))
+    first = case.cfg_at + 4
+    sweeps = [first, first + SWEEP_LENGTH + SWEEP_GAP]
+    for branch in (0, 1):
+        used = set()
+        odd, even = (sweep_segment(case.rng, exponent, amplitudes, SWEEP_LENGTH, used)
+                     for exponent, amplitudes in zip((29, 30), SWEEP_AMPLITUDES[branch]))
+        case.samples(branch, sweeps[0], odd + [None] * SWEEP_GAP + even)
+    case.write(cfr.AMPLITUDE, SWEEP_AMPLITUDES[0][1], at=sweeps[1] - 11)
+    case.write(0x10 + cfr.AMPLITUDE, SWEEP_AMPLITUDES[1][1])
     case.final_reads(histograms=(0, 1))
 
     model = case.finish()
+    for branch in (0, 1):
+        traces = model.traces[branch]
+        swept = [traces[m] for start in sweeps for m in range(start, start + SWEEP_LENGTH)]
+        assert all(s.enable and s.clip < cfr.GAIN_ONE for s in swept), branch
+        assert len({s.power for s in swept}) == len(swept)
+        assert {normalised(s.power) >> 26 for s in swept} == set(range(16, 64))
+        assert [s.pair[1] for s in swept[::SWEEP_LENGTH]] == list(SWEEP_AMPLITUDES[branch])
+
+        # the mh x t1 carry must reach the output at every step it can move
+        moved = set()
+        changed = 0
+        for s in swept:
+            if s.window < cfr.GAIN_ONE:
+                continue
+            assert carry_gain(s.power, s.pair[1], 0) == s.clip
+            gain = carry_gain(s.power, s.pair[1], 32)
+            if (cfr.apply_gain(s.i, gain), cfr.apply_gain(s.q, gain)) != s.out:
+                moved.add(normalised(s.power) >> 14)
+                changed += 1
+        assert moved == set(CARRY_STEPS) and changed >= 3 * len(CARRY_STEPS), (branch, changed)
+
     traces = model.traces[0]
     exact = 0
     for peak, sample in halves:
@@ -1078,8 +1253,8 @@ def run_corners():
         assert t.out == tuple(cfr.sat16((v * t.gain + 16384) >> 15) for v in sample)
         exact += any((v * t.gain) % 32768 == 16384 for v in sample)
     assert exact >= 7, exact
-    passed = [s for s in model.traces[1].values()]
-    assert all(s.out == (s.i, s.q) for s in passed)
+    passed = [s for s in model.traces[1].values() if not s.enable]
+    assert len(passed) > 2000 and all(s.out == (s.i, s.q) for s in passed)
     assert model.branches[1].bins[127] > 0
     return case
 
