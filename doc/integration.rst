@@ -46,7 +46,7 @@ timing of the macro within 10 ps at each of the three corners.
 
 The instances are stacked in one column at the same x, with the same
 orientation. The west and east edges share one grid of 87 pin slots at a
-pitch of 1.536 µm, and every east pin has the slot and layer of its west
+pitch of 1.472 µm, and every east pin has the slot and layer of its west
 counterpart. Each branch bus therefore runs straight across the column
 from the interpolator to the framer, on M4 and M6 alternately. The four
 slots of ``cfg_instance_id`` are empty on the east edge. The slot of every

@@ -372,25 +372,26 @@ simulation expects it so. The SRAMs are not part of any chain.
 The outline follows from the cell area of the first synthesis. The area of
 standard cells and SRAMs divided by the core area is 54%, and the core is
 1.4 times as wide as it is tall. Both figures are fixed at RTL freeze. The
-outline below comes from the synthesis of run 1 (commit ee6d691).
+outline below comes from the synthesis of run 3 (commit 29237db), and the
+floorplan script recomputes it at every synthesis until RTL freeze.
 
 .. table:: Outline
 
    ===========================================  ====================
    Item                                         Value
    ===========================================  ====================
-   Standard cells after synthesis               12,451.6 µm²
+   Standard cells after synthesis               12,223.9 µm²
    Six fakeram7_64x28, 14.63 × 6.00 µm each     526.7 µm²
    Two fakeram7_128x64, 16.72 × 21.60 µm each   722.3 µm²
-   Core area at 54%                             25,371 µm²
-   Core height, 500 rows of 0.27 µm             135.00 µm
-   Core width, rounded to the site              187.92 µm
-   Die, with a margin of 1.08 µm                190.08 × 137.16 µm
+   Core area at 54%                             24,949 µm²
+   Core height, 492 rows of 0.27 µm             132.84 µm
+   Core width, rounded to the site              187.81 µm
+   Die, with a margin of 1.08 µm                189.97 × 135.00 µm
    ===========================================  ====================
 
-The height of 134.6 µm that 1.4 : 1 gives is rounded to 500 rows. The row
+The height of 133.5 µm that 1.4 : 1 gives is rounded to 492 rows. The row
 count is kept at 4 modulo 8, so that the SRAM pins of both halves land on
-M4 tracks, and the aspect ratio comes to 1.392.
+M4 tracks, and the aspect ratio comes to 1.414.
 
 5.2 Branches and centre band
 ----------------------------
@@ -432,10 +433,10 @@ The placement for ``ENGINES`` = 3 is given in the table below.
    ================  =========  =========  ===============  ============
    SRAM              Branch 0   Branch 1   x range (µm)     Pins face
    ================  =========  =========  ===============  ============
-   Engine 0 window   R0         MX         61.78 to 76.41   west
-   Engine 1 window   MY         R180       76.41 to 91.04   east, gap
-   Engine 2 window   R0         MX         99.04 to 113.67  west, gap
-   Histogram         R0         MX         154.28 to 171.00 west
+   Engine 0 window   R0         MX         61.73 to 76.36   west
+   Engine 1 window   MY         R180       76.36 to 90.99   east, gap
+   Engine 2 window   R0         MX         98.98 to 113.61  west, gap
+   Histogram         R0         MX         154.17 to 170.89 west
    ================  =========  =========  ===============  ============
 
 The three window SRAMs span 51.9 µm, more than the middle third of
@@ -451,7 +452,7 @@ Both side edges use one grid of 87 pin slots, so that every east pin has
 the offset and the layer of its west counterpart (``tx0_in_i[5]`` and
 ``tx0_out_i[5]``) and every branch bus runs straight across the column.
 The slot pitch is the largest multiple of the 0.064 µm M6 pitch that fits
-87 slots on the core height, 1.536 µm, and the grid of 132.1 µm is centred
+87 slots on the core height, 1.472 µm, and the grid of 126.6 µm is centred
 on the edge. Slots alternate between M4 and M6, starting with M4 at the
 north end, and an M4 slot moves to the nearest M4 track.
 

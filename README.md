@@ -15,9 +15,9 @@ Per-branch meters, a 128-bin power histogram in a 128 × 64 SRAM and a
 packet-based configuration lane complete the macro. The chip arrays 16
 instances in a column.
 
-![Placed layout](runs/run2_placed.png)
+![Placed layout](runs/run3_placed.png)
 
-The picture shows the placed macro of run 2 (cell outlines, SRAM and pin
+The picture shows the placed macro of run 3 (cell outlines, SRAM and pin
 shapes on M4, M7 supply pins): branch 0 in the north half, branch 1 in the
 south half, window SRAMs at the centre of the north and south edges and
 histogram SRAMs in the east third.
@@ -28,23 +28,24 @@ every check that needs them stands open in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from commit RUN2COMMIT unless the table says
-otherwise. Runs are numbered as in `runs/runs.rst`.
+The layout figures come from run 3 (commit 29237db) and the function
+figures from `make function` at commit FUNCCOMMIT. Runs are numbered as in
+`runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | bench, workload run |
 | Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | bench, all 11 runs |
 | Bench runs | all pass | 11 of 11 | `make function` |
-| Line and branch coverage | ≥ 90% | 98.7% lines, 98.8% branches | `make function` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 26 of 30, 20 of 20 | `make function` |
-| Setup at SS, placed | WNS ≥ −41 ps (5% of the period) | RUN2WNS | run 2 |
-| SLVT share | ≤ 25% of cells | RUN2SLVT | run 2, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% | floorplan |
-| Aspect ratio | 1.4 : 1 | 1.392 (187.92 × 135.0 µm core) | floorplan |
-| Cells | about 52,000 plus 8 SRAMs | RUN2CELLS plus 8 SRAMs | run 2, see below |
+| Line and branch coverage | ≥ 90% | FUNCCOV | `make function` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | FUNCMUT | `make function` |
+| Setup at SS, placed | WNS ≥ −41 ps (5% of the period) | −4.9 ps, TNS −54 ps, 37 endpoints | run 3 |
+| SLVT share | ≤ 25% of cells | 3.4% of placed cells | run 3, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (58.4% after placement) | run 3 |
+| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 3 |
+| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 99,069 placed, 8 SRAMs | run 3, see below |
 | Clock insertion, skew | ≤ 350 ps, ≤ 80 ps | not measured (no clock tree yet) | open |
-| Hold at SS and FF | ≥ 0 | not measured after the clock tree | open |
+| Hold at SS and FF | ≥ 0 | −8.4 ps at FF before the clock tree | run 3, open |
 | Static IR drop | ≤ 2% per rail | not measured | open |
 | Liberty against extracted port slack | within 10 ps at SS, TT, FF | not measured | open |
 
@@ -70,13 +71,17 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
-`flow/check_floorplan.py`. It takes about 25 minutes on 15 cores.
+`flow/check_floorplan.py`, and the four-state reset simulation. A trial of
+`.ci/run` on a clean clone with an empty HOME took 26 minutes, beside a
+layout run on the same machine.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration run above |
 | `make place` | full flow through timing repair and detailed placement, into `build/flow/` |
 | `make check` | floorplan and scan check of the placed design |
+| `make reset-sim` | four-state reset simulation in Icarus (3 s) |
+| `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
 | `make signoff` | the whole sign-off; needs the routed database, which the flow does not build yet |
