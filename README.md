@@ -29,7 +29,7 @@ every check that needs them stands open in `signoff/pending`.
 ## Targets and results
 
 The layout figures come from run 3 (commit 29237db) and the function
-figures from `make function` at commit FUNCCOMMIT. Runs are numbered as in
+figures from `make function` at commit d90d10e. Runs are numbered as in
 `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
@@ -37,8 +37,8 @@ figures from `make function` at commit FUNCCOMMIT. Runs are numbered as in
 | Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | bench, workload run |
 | Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | bench, all 11 runs |
 | Bench runs | all pass | 11 of 11 | `make function` |
-| Line and branch coverage | ≥ 90% | FUNCCOV | `make function` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | FUNCMUT | `make function` |
+| Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | `make function` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30, 20 of 20 | `make function` |
 | Setup at SS, placed | WNS ≥ −41 ps (5% of the period) | −4.9 ps, TNS −54 ps, 37 endpoints | run 3 |
 | SLVT share | ≤ 25% of cells | 3.4% of placed cells | run 3, `flow/report_size.tcl` |
 | Starting utilization | 54% | 54.0% (58.4% after placement) | run 3 |
