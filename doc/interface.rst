@@ -68,8 +68,9 @@ clip, no peak detection). The meters and the histogram keep running.
 =======
 
 ``rst_n`` is registered at the pin and reaches the logic through a tree of
-four register stages in total. Let edge k be the first edge at which
-``rst_n`` is sampled high after a reset. The reset timing is listed below.
+four register stages in total. Let edge L be the first edge at which
+``rst_n`` is sampled low, and edge k the first edge at which it is sampled
+high again. The reset timing is listed below.
 
 .. table:: Reset timing
 
@@ -84,12 +85,12 @@ four register stages in total. Let edge k be the first edge at which
    First valid output               53 clocks after the first accepted sample
    ===============================  =========================================
 
-Let edge L be the first edge at which ``rst_n`` is sampled low. A sample
-on the input ports at edge n is accepted only if ``rst_n`` is high at edges
-n − 4 to n, and it leaves at edge n + 54 only if ``rst_n`` stays high at
-edges n + 1 to n + 53. The output valid registers and the input valid
-registers therefore also see ``rst_n`` straight from the pin, ahead of the
-tree. A response that is going out at edge L is cut after the word that
+A sample on the input ports at edge n counts only if ``rst_n`` is high at
+edges n − 4 to n, and it leaves at edge n + 54 only if ``rst_n`` stays high
+at edges n + 1 to n + 53. The stream output registers and the response
+lane therefore see ``rst_n`` straight from the pin, ahead of the tree.
+Samples taken at edges L to L + 3 are flushed by the tree before they
+reach any count, meter or output. A response that is going out at edge L is cut after the word that
 is on the port at edge L.
 
 Reset returns every control register, counter, meter, state machine and

@@ -345,7 +345,9 @@ run without a gate.
 ``rst_n`` is synchronous and active low. It is registered at the pin and
 reaches the control flops through a pipelined tree of four register stages
 in total. It resets valid bits, counters, state machines and configuration
-registers, and no data flop. The shortest pulse is the tree depth plus two
+registers, and no data flop. The stream output registers and the response
+lane also take ``rst_n`` straight from the pin, so that no output is valid
+in the four clocks that the tree needs. The shortest pulse is the tree depth plus two
 clocks. The pulse length, the edges at which inputs are ignored, the first
 accepted transfer and the state after reset are given in the interface
 specification, section 4.
