@@ -72,8 +72,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone with an empty HOME took 26 minutes, beside a
-layout run on the same machine.
+`.ci/run` on a clean clone of commit 7a66e86 with an empty HOME passed in
+24 minutes, most of it synthesis (12 minutes) beside the mutants.
 
 | Command | What it does |
 |---|---|
