@@ -24,7 +24,7 @@ TIME         := /usr/bin/time -f "%e s, %M kB"
 FLOW_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON       := flow/settings.tcl flow/setup.tcl constraints/cfr_func.sdc
 
-.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts route fill gds clean FORCE
+.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts groute route fill gds report clean FORCE
 all: check
 
 # ==================================================================
@@ -143,20 +143,35 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(call stage,cts,flow/cts.tcl)
 cts: $(BUILD)/5_cts.odb
 
-$(eval $(call stamp,route,flow/route.tcl $(COMMON),$(BUILD)/5_cts.odb))
-$(BUILD)/6_route.odb: $(STAMPS)/route
-	$(call stage,route,flow/route.tcl)
-route: $(BUILD)/6_route.odb
+$(eval $(call stamp,groute,flow/groute.tcl $(COMMON),$(BUILD)/5_cts.odb))
+$(BUILD)/5_2_groute.odb: $(STAMPS)/groute
+	$(call stage,groute,flow/groute.tcl)
+groute: $(BUILD)/5_2_groute.odb
 
-$(eval $(call stamp,fill,flow/fill.tcl $(COMMON),$(BUILD)/6_route.odb))
-$(BUILD)/7_fill.odb: $(STAMPS)/fill
-	$(call stage,fill,flow/fill.tcl)
-fill: $(BUILD)/7_fill.odb
+$(eval $(call stamp,droute,flow/droute.tcl $(COMMON),$(BUILD)/5_2_groute.odb))
+$(BUILD)/5_3_route.odb: $(STAMPS)/droute
+	$(call stage,droute,flow/droute.tcl)
+route: $(BUILD)/5_3_route.odb
 
-$(eval $(call stamp,gds,flow/gds.tcl $(COMMON),$(BUILD)/7_fill.odb))
-$(BUILD)/8_final.gds: $(STAMPS)/gds
-	$(call stage,gds,flow/gds.tcl)
-gds: $(BUILD)/8_final.gds
+$(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_3_route.odb))
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call stage,final,flow/final.tcl)
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+fill: $(BUILD)/6_final.odb
+
+$(eval $(call stamp,gds,flow/gds.sh,$(BUILD)/6_final.def))
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	$(TIME) -o $(LOGS)/gds.time flow/gds.sh $(CURDIR)/$(BUILD) $(FLOW_HOME) > $(LOGS)/gds.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+	@echo "gds: $$(cat $(LOGS)/gds.time)"
+gds: $(BUILD)/6_final.gds
+
+# Extraction, clock insertion and skew, timing excerpts
+$(eval $(call stamp,report,flow/report.tcl flow/clock_report.tcl $(COMMON),$(BUILD)/6_final.odb))
+$(BUILD)/reports/clock.rpt: $(STAMPS)/report
+	$(call stage,report,flow/report.tcl)
+report: $(BUILD)/reports/clock.rpt
 
 clean:
 	rm -rf $(BUILD)
@@ -196,8 +211,10 @@ ci:
 	$(MAKE) -j2 function ci-place
 	$(MAKE) early ci-check
 
-signoff: $(BUILD)/8_final.gds
-	$(SIGNOFF)
+# The whole sign-off and the project's own checks on the final
+# database. It goes on past a failed check and fails at the end.
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt
+	PLATFORM_DIR=$(PLATFORM_DIR) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
 
 # ==================================================================
 # Reset and scan simulations

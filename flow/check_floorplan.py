@@ -26,6 +26,9 @@ HISTOGRAM_EAST_MARGIN = 15.0
 SRAM_ORIENTS = {"N", "FN", "FS", "S"}
 MIRROR_NS = {"N": "FS", "FN": "S"}
 
+# Die outline fixed at RTL freeze (width, height in um)
+FROZEN_DIE = (189.972, 135.0)
+
 
 def bus(name, high):
     return [f"{name}[{bit}]" for bit in range(high, -1, -1)]
@@ -228,6 +231,14 @@ def check_utilization(floorplan, sizes, classes):
         miss(f"floorplan: utilization {utilization:.4f}, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
     if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
         miss(f"floorplan: aspect {aspect:.3f}, target {ASPECT}")
+
+
+def check_outline(floorplan):
+    die = floorplan["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"outline: die {width:.3f} x {height:.3f} um, {width * height:.1f} um2")
+    if abs(width - FROZEN_DIE[0]) > 0.001 or abs(height - FROZEN_DIE[1]) > 0.001:
+        miss(f"outline: die {width:.3f} x {height:.3f} um, frozen at {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
 
 def check_macros(placed, sizes, halo):
@@ -469,6 +480,7 @@ def main():
 
     check_settings(settings)
     check_utilization(floorplan, sizes, classes)
+    check_outline(floorplan)
     check_macros(placed, sizes, float(settings.get("macro_halo", 0)))
     check_pins(placed)
     check_scan(placed)

@@ -14,7 +14,7 @@ load_stage $stage
 set physical {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {
-    if {[string match TAPCELL* [$cell getName]] || [string match FILLER* [$cell getName]]} {
+    if {[string match TAPCELL* [$cell getName]] || [string match FILLER* [$cell getName]] || [string match DECAP* [$cell getName]]} {
       lappend physical [$cell getName]
     }
   }

@@ -54,6 +54,8 @@ reason = "scan flops are swapped in and stitched on the placed database"
 # x = 4.816 + 9.6 p (VDD) and x = 8.016 + 9.6 p (VSS) on the die of
 # 189.972 x 135.0 um, so these points move with the outline.
 [power]
+macro_mw.fakeram7_64x28  = 2.0
+macro_mw.fakeram7_128x64 = 5.0
 sources.VDD = [
   ["M7", 4.816, 5.0], ["M7", 4.816, 15.0], ["M7", 4.816, 25.0], ["M7", 4.816, 35.0],
   ["M7", 4.816, 45.0], ["M7", 4.816, 55.0], ["M7", 4.816, 65.0], ["M7", 4.816, 75.0],

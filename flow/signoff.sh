@@ -1,0 +1,47 @@
+#!/bin/sh
+# ------------------------------------------------------------------
+# signoff.sh : sign-off command and the project's own checks
+# ------------------------------------------------------------------
+
+# Usage: signoff.sh BUILD JOBS
+# Every check runs, whatever the others give. The summary lists each
+# with PASS or FAIL, and the script fails if any failed.
+
+set -u
+build=$1
+jobs=$2
+python=${PYTHON_EXE:-python3}
+out=$build/signoff/full
+logs=$build/signoff/own
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+failed=0
+
+check() {
+  name=$1
+  shift
+  if "$@" > "$logs/$name.log" 2>&1; then
+    status=PASS
+  else
+    status=FAIL
+    failed=1
+  fi
+  printf '%-16s %s\n' "$name" "$status" | tee -a "$summary"
+}
+
+# Sign-off command, modes func and shift, corners SS, TT and FF
+# Only SIGNOFF PASS, the last line of its output, passes
+check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out; true"
+tail -n 1 "$logs/signoff.log" | grep -qx 'SIGNOFF PASS' || { sed -i '$ s/PASS$/FAIL/' "$summary"; failed=1; }
+
+# Own checks
+check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final"
+check reset_sim   tests/reset/run_reset.sh "$build/reset"
+check size        env CFR_STAGE=6_final CFR_BUILD="$build/flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
+                    openroad -no_init -no_splash -exit flow/report_size.tcl
+check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
+check latency     $python flow/bench_latency.py "$out/report.json"
+
+echo "summary in $summary"
+exit $failed
