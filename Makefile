@@ -173,6 +173,18 @@ $(BUILD)/reports/clock.rpt: $(STAMPS)/report
 	$(call stage,report,flow/report.tcl)
 report: $(BUILD)/reports/clock.rpt
 
+# Hand-off views: abstract LEF, netlist, pin order and one Liberty
+# view per corner, each corner in a session of its own
+VIEWS        := abstract ss tt ff
+.PHONY: views
+views: $(BUILD)/reports/clock.rpt
+	@mkdir -p $(LOGS)
+	for view in $(VIEWS); do \
+	  $(FLOW_ENV) CFR_VIEW=$$view $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/views_$$view.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views
+
 clean:
 	rm -rf $(BUILD)
 

@@ -373,9 +373,11 @@ simulation expects it so. The SRAMs are not part of any chain.
 
 The outline follows from the cell area of the first synthesis. The area of
 standard cells and SRAMs divided by the core area is 54%, and the core is
-1.4 times as wide as it is tall. Both figures are fixed at RTL freeze. The
-outline below comes from the synthesis of run 3 (commit 29237db), and the
-floorplan script recomputes it at every synthesis until RTL freeze.
+1.4 times as wide as it is tall. The outline below comes from the
+synthesis of run 3 (commit 29237db) and is fixed at RTL freeze (section
+5.7). The floorplan script still derives it from the synthesized cell
+area, and the floorplan check fails when the die differs from the frozen
+189.972 × 135.0 µm.
 
 .. table:: Outline
 
@@ -518,14 +520,29 @@ integration notes state the assumed M8 pitch for the chip.
 --------------
 
 The clock tree is built from the ``clk`` pin at the north centre, with the
-root buffer in the centre gap of the SRAM row. It uses LVT buffers, and
+root buffer in the centre gap of the SRAM row. It uses SLVT buffers, and
 clock wires are estimated with the RC of M5. The insertion delay must be
 at most 350 ps at SS and the skew at most 80 ps, measured at every register
-and SRAM clock pin. The SRAM clock pins are joined to the register tree
-after the tree is built.
+and SRAM clock pin. The tree builder would put the SRAMs on a tree of
+their own, so their clock pins are taken off before the tree is built.
+Each SRAM then gets a leaf buffer of its own, driven from the nearest net
+of the register tree that drives leaf buffers.
 
-LVT is the main threshold voltage of the design. SLVT cells may be used
-for timing repair up to 25% of the cell count.
+An LVT tree reached 399 ps and 84 ps of skew at SS in the placement
+estimate, against 350 ps and 71 ps in SLVT, for about 2,900 buffers (3%
+of the cells). LVT is the main threshold voltage of the design. SLVT cells
+may be used for the clock tree and for timing repair up to 25% of the cell
+count.
+
+5.7 RTL freeze
+--------------
+
+The RTL is frozen at commit 29237db, the last change to ``rtl/``. The die
+outline is fixed with it at 189.972 × 135.0 µm (25,646.2 µm²), the core at
+187.812 × 132.84 µm, from the synthesis of run 3 at 54% starting
+utilization and an aspect ratio of 1.414. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in the run
+records.
 
 6 Timing budget
 ===============

@@ -9,12 +9,15 @@ load_stage 5_2_groute
 if {![grt::have_routes]} { error "the database carries no global route" }
 
 # Decap and filler cells go in before the wires, since cells added
-# after routing can break spacing to them. Decaps first, widest
-# first, then fillers down to one site.
-filler_placement {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# after routing can break spacing to them. Each gap takes cells of
+# its neighbours' implant, so every flavour is offered.
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
 }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -22,8 +25,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 detailed_route \
   -output_drc $build/logs/droute_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 \
   -verbose 1
 
