@@ -2,7 +2,7 @@
 # layout_picture.py : PNG of a placed or routed DEF
 # ------------------------------------------------------------------
 #
-# klayout -zz -r flow/layout_picture.py -rd def=DEF -rd out=PNG [-rd width=800]
+# klayout -zz -r flow/layout_picture.py -rd def=DEF -rd out=PNG [-rd width=800] [-rd routed=1]
 
 import os
 import pya
@@ -37,6 +37,16 @@ styles = {
     "M4": (0xa03020, 0xa03020, 0),
     "M7": (0xe0b050, 0xe0b050, 0),
 }
+# Routed: wires on M3 to M7 as well (M2 is mostly rails)
+if globals().get("routed") == "1":
+    styles = {
+        "OUTLINE": (0xe8eef8, 0xe8eef8, 0),
+        "M3": (0x40a060, 0x40a060, 0),
+        "M4": (0xa03020, 0xa03020, 0),
+        "M5": (0x8040a0, 0x8040a0, 0),
+        "M6": (0x20a0a0, 0x20a0a0, 0),
+        "M7": (0xe0b050, 0xe0b050, 0),
+    }
 view.clear_layers()
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)

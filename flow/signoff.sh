@@ -40,6 +40,8 @@ check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" 
 check reset_sim   tests/reset/run_reset.sh "$build/reset"
 check size        env CFR_STAGE=6_final CFR_BUILD="$build/flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
                     openroad -no_init -no_splash -exit flow/report_size.tcl
+check floorplan   $python flow/check_floorplan.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" \
+                    --floorplan "$build/flow/2_floorplan.def" --placed "$build/flow/6_final.def"
 check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
 check latency     $python flow/bench_latency.py "$out/report.json"
 
