@@ -72,7 +72,12 @@ The supply pins are the M7 straps of ``VDD`` and ``VSS``, one pair in
 every 9.6 µm period, over the full height of the macro. The chip's M8
 straps must cross them at a pitch of at most 10 µm per net, with a via
 stack at every crossing. The IR analysis of the macro takes its power
-sources only at these crossings. If the chip's M8 pitch is coarser, the
+sources only at these crossings. In the layout of run 5 the ``VSS`` straps
+are centred at x = 4.544 + 9.6 p µm and the ``VDD`` straps at
+x = 7.744 + 9.6 p µm from the macro origin. That is 0.272 µm west of the M7
+tracks that the specification plans, with the two nets in the other order,
+and is listed as open in ``signoff/pending``. The reserved bands are not
+affected. If the chip's M8 pitch is coarser, the
 macro's IR result no longer holds and must be rerun with the chip's
 pitch.
 

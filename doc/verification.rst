@@ -473,3 +473,42 @@ equivalent). The three survivors are listed below.
                                                the same t2. The equivalence proof of the
                                                check timed out
    ==========================================  ============================================
+
+9 Sign-off
+==========
+
+``make signoff`` rebuilds the macro to GDS from the committed files, each
+stage only when the content of its inputs has changed, and then runs
+``flow/signoff.sh``. That script runs ``signoff run signoff/cfr.toml``
+(modes func and shift, corners SS, TT and FF, extracted parasitics) and
+the project's own checks below, goes on past a failed check and fails at
+the end if any check failed. Only SIGNOFF PASS as the last line of the
+command passes the first row. The results go to ``build/signoff/full/``
+and ``build/signoff/own/``.
+
+.. table:: Own checks of make signoff
+
+   ============  ===================================================  ==========================
+   Check         What it holds                                        Limit
+   ============  ===================================================  ==========================
+   scan_sim      shift through all 16 chains of the final netlist     every flop seen, no break
+   reset_sim     four-state reset simulation of section 7.1           no unknown, reset values
+   size          SLVT share of the final cells                        at most 25%
+   floorplan     outline, utilization, aspect, pins, SRAMs, chains,   as in the floorplan check
+                 free M7 bands, on the final DEF
+   clock_tree    insertion delay and skew at SS over every register   350 ps and 80 ps
+                 and SRAM clock pin, extracted parasitics
+   latency       bench latency, every run and branch                  one value, at most 60
+   ============  ===================================================  ==========================
+
+The clock report takes the late arrival of the rising edge at each sink,
+derates included, as its insertion delay, and the spread of those
+arrivals as the skew. Clock gates are not sinks. It was seen to fail on
+the first clock tree of run 4 (370 ps and 141 ps). The latency check reads
+the bench figures of the sign-off report and was seen to fail on a report
+with a latency of 61 clocks. The floorplan check was seen to fail on a DEF
+whose die was widened to 760 µm.
+
+The level is flat, so no timing across a hierarchy is needed. The Liberty
+views of the macro are written by ``make views`` and are not yet compared
+with the extracted port slack (see ``signoff/pending``).

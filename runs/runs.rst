@@ -8,9 +8,11 @@ Martingale-CFR runs
 
 Every run of the layout flow that decided something is listed below, with
 its record where it has one. Timing is setup at SS (0.63 V, 100 C) with
-scan_en held low, 5% derate and 25 ps of uncertainty, read with placement
-parasitics. Hold is read at FF before the clock tree. No run has reached
-global routing, so overflow and DRC counts do not exist yet.
+scan_en held low, 5% derate and 25 ps of uncertainty, read with the
+parasitics of the stage named. Hold is read at FF, before the clock tree
+for runs 1 to 3 and with the tree propagated from run 4 on. Runs 4 and 5
+were made in a clean clone, which rebuilt the placement of run 3 with an
+identical DEF.
 
 .. table:: Runs
 
@@ -20,9 +22,15 @@ global routing, so overflow and DRC counts do not exist yet.
    1      ee6d691  placed      −153.3     −63.9       −4.7       n/a       n/a    99,634     13,551.8
    2      4694e79  stopped     −334.8 ¹   n/a         n/a        n/a       n/a    97,654 ²   n/a
    3      29237db  placed      −4.9       −0.054      −8.4       n/a       n/a    99,069     13,309.8
+   4      d4a31d0  clock tree  +4.6       0           +4.9       n/a       n/a    n/a        n/a
+   5      56123ed  global rt.  +2.3       0           +5.0       0         n/a    n/a        15,387 ³
+   5      2dab3d2  sign-off    −19.0      −0.106      −1.3       0         0      105,093    14,046.4
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
-¹ After global placement, before repair. ² After synthesis.
+¹ After global placement, before repair. ² After synthesis. ³ Design area
+as OpenROAD reports it (cells and SRAMs), 62% of the core. The sign-off row
+of run 5 reads extracted parasitics, with hold at FF.
 
-The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``
-and ``run3_placed_timing.rst``.
+The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
+``run3_placed_timing.rst``, ``run4_clock_tree.rst`` and
+``run5_route_signoff.rst``.

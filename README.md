@@ -15,39 +15,49 @@ Per-branch meters, a 128-bin power histogram in a 128 × 64 SRAM and a
 packet-based configuration lane complete the macro. The chip arrays 16
 instances in a column.
 
-![Placed layout](runs/run3_placed.png)
+![Routed layout](runs/run5_routed.png)
 
-The picture shows the placed macro of run 3 (cell outlines, SRAM and pin
-shapes on M4, M7 supply pins): branch 0 in the north half, branch 1 in the
-south half, window SRAMs at the centre of the north and south edges and
-histogram SRAMs in the east third.
+The picture shows the routed macro of run 5 (cell outlines, wires on M3
+to M6, SRAM and pin shapes on M4, M7 supply pins): branch 0 in the north
+half, branch 1 in the south half, window SRAMs at the centre of the north
+and south edges and histogram SRAMs in the east third.
 
-**Status: not signed off.** The flow ends at detailed placement. Clock
-tree, routing, GDS and the full `signoff run` have not been run, and
-every check that needs them stands open in `signoff/pending`.
+**Status: not signed off.** RTL is frozen at commit 29237db with the die
+at 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, set by the
+synthesis of run 3 at 54% starting utilization and an aspect ratio of
+1.414 (specification, section 5.7). The flow runs from the RTL to GDS and
+`make signoff` runs the whole sign-off, whose misses stand in
+`signoff/pending`.
 
 ## Targets and results
 
-The layout figures come from run 3 (commit 29237db) and the function
-figures from `make function` at commit d90d10e. Runs are numbered as in
-`runs/runs.rst`.
+The layout and sign-off figures come from run 5: a clean clone built the
+flow from the RTL to GDS and ran `make signoff` (commit 2dab3d2, the flow
+scripts of 56123ed, the RTL of 29237db), see `runs/run5_route_signoff.rst`.
+The IR figure comes from a rerun of the power and IR checks on the same
+database with the feed points corrected (commit listed in the run record).
+Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | bench, workload run |
 | Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | bench, all 11 runs |
-| Bench runs | all pass | 11 of 11 | `make function` |
-| Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | `make function` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30, 20 of 20 | `make function` |
-| Setup at SS, placed | WNS ≥ −41 ps (5% of the period) | −4.9 ps, TNS −54 ps, 37 endpoints | run 3 |
-| SLVT share | ≤ 25% of cells | 3.4% of placed cells | run 3, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (58.4% after placement) | run 3 |
+| Bench runs | all pass, on RTL and netlists | 11 of 11; gate-level runs pass on both netlists | run 5, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | run 5, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30, 20 of 20 | run 5, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | −19.0 ps, 18 of 27,281 endpoints, TNS −106 ps (open) | run 5, `slack` |
+| Hold at FF, extracted | ≥ 0 | −1.3 ps, 4 scan inputs (open) | run 5, `slack` |
+| Slew at SS | ≤ 320 ps | 54 pins over, worst 354 ps (open) | run 5, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 290.3 ps, 54.0 ps (own report); signoff: mean arrival 240.6 ps, skew 46.5 ps | run 5, `make report` |
+| SLVT share | ≤ 25% of cells | 6.7% of 105,093 routed cells (3.0% RVT, 90.3% LVT) | run 5, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (61.7% routed, with the clock tree and repair) | run 3, run 5 |
 | Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 3 |
-| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 99,069 placed, 8 SRAMs | run 3, see below |
-| Clock insertion, skew | ≤ 350 ps, ≤ 80 ps | not measured (no clock tree yet) | open |
-| Hold at SS and FF | ≥ 0 | −8.4 ps at FF before the clock tree | run 3, open |
-| Static IR drop | ≤ 2% per rail | not measured | open |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | not measured | open |
+| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 3 |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 242 µm | run 5 |
+| Static IR drop | ≤ 2% per rail | VDD 4.69% (32.9 mV at TT, 108 mW), worst at the window SRAMs on the north and south edges (open) | IR rerun on run 5 |
+| Power, workload run | reported | 108.1 mW at TT (49.5 mW of it in the SRAMs) | run 5, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 105,093 routed, 8 SRAMs | run 3, run 5 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | not compared (open) | `make views` writes the views |
 
 The cell count is well above the plan's estimate. The specification,
 section 7.2, gives the count of the first synthesis and why `ENGINES`
@@ -78,13 +88,16 @@ global placement, legalisation with the placement checks), then
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration run above |
-| `make place` | full flow through timing repair and detailed placement, into `build/flow/` |
+| `make place` | flow through timing repair and detailed placement, into `build/flow/` |
+| `make gds` | flow through clock tree, routing, fillers and GDS (`build/flow/6_final.gds`) |
+| `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
+| `make views` | hand-off views: abstract LEF, netlist, pin order, Liberty at SS, TT and FF |
 | `make check` | floorplan and scan check of the placed design |
 | `make reset-sim` | four-state reset simulation in Icarus (3 s) |
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | the whole sign-off; needs the routed database, which the flow does not build yet |
+| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`) |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
