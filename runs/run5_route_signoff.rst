@@ -91,7 +91,7 @@ from the power grid.
    Utilisation                           61.7%
    Wire length                           477,290 µm (M7 242 µm)
    Router violations, DRC                0, 0 (24,221 stock-class markers)
-   IR drop, VDD and VSS                  VDD 4.69% (32.9 mV at 0.7 V), worst at the window SRAM supply pins
+   IR drop, VDD and VSS                  VDD 4.69%, VSS 3.01%, worst at the window SRAM supply pins
    ====================================  ==================================
 
 The own checks of ``make signoff`` all passed, as listed below.
@@ -111,7 +111,7 @@ The own checks of ``make signoff`` all passed, as listed below.
 
 The IR rerun used ``signoff run signoff/cfr.toml --only power,ir`` on the
 same database with the corrected feed points. VDD dropped 4.69% at TT
-(32.9 mV), against the limit of 2%. The lowest nodes are the supply pins
+(32.9 mV) and VSS 3.01% (21.1 mV), against the limit of 2%. The lowest nodes are the supply pins
 of the six window SRAMs on the north and south edges (0.667 V in branch
 0), then the cells next to them.
 

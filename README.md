@@ -54,10 +54,21 @@ Runs are numbered as in `runs/runs.rst`.
 | Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 3 |
 | Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 3 |
 | Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 242 µm | run 5 |
-| Static IR drop | ≤ 2% per rail | VDD 4.69% (32.9 mV at TT, 108 mW), worst at the window SRAMs on the north and south edges (open) | IR rerun on run 5 |
+| Static IR drop | ≤ 2% per rail | VDD 4.69%, VSS 3.01% (32.9 and 21.1 mV at TT, 108 mW), worst at the window SRAMs on the north and south edges (open) | IR rerun on run 5 |
 | Power, workload run | reported | 108.1 mW at TT (49.5 mW of it in the SRAMs) | run 5, `power` |
 | Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 105,093 routed, 8 SRAMs | run 3, run 5 |
 | Liberty against extracted port slack | within 10 ps at SS, TT, FF | not compared (open) | `make views` writes the views |
+
+The misses stand in `signoff/pending` with their figures and causes.
+Setup, hold and slew need repair on extracted parasitics, a scripted ECO
+stage that the flow does not have yet. The IR drop needs a denser supply
+grid at the window SRAMs, and the M7 supply straps lie 0.272 µm off the
+plan's tracks with VDD and VSS in the other order, which a fix of
+`flow/pdn.tcl` mends at the cost of a rebuild from the power grid. The
+hand-off views were written from run 5 with `make views` (abstract LEF
+without the reserved M7 bands, netlist, pin-order file, Liberty at SS, TT
+and FF, each corner in a session of its own). They have not been compared
+with the extracted port slack.
 
 The cell count is well above the plan's estimate. The specification,
 section 7.2, gives the count of the first synthesis and why `ENGINES`
@@ -97,7 +108,7 @@ global placement, legalisation with the placement checks), then
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`) |
+| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); about 5 hours from a clean checkout at 8 threads, 2 h 12 min of it detailed routing (run 5) |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
