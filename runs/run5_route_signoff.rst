@@ -115,8 +115,18 @@ same database with the corrected feed points. VDD dropped 4.69% at TT
 of the six window SRAMs on the north and south edges (0.667 V in branch
 0), then the cells next to them.
 
-Not run in this pass: an ECO on the routed database, the comparison of
-the Liberty views with the extracted port slack, and a whole run with
-``--record``. The SRAM timing and power rest on typical-only views and
+A second whole run with ``--record``, after the feed points were
+corrected and the stale rows removed (commit 06d62ad), read 24 checks
+passed, ``ir``, ``slack`` and ``electrical`` open, and ``record`` failed
+only because its pending row had nothing left to cover. It wrote
+``runs/signoff.csv``, which is committed, and the row is removed.
+
+::
+
+   SIGNOFF FAIL cfr (not signed off): 24 passed; failed: record; open: ir, slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Not run in this pass: an ECO on the routed database and the comparison of
+the Liberty views with the extracted port slack. The SRAM timing and power rest on typical-only views and
 the shipped fakeram Liberty power plus 2 mW and 5 mW per instance, so
 those figures are estimates.

@@ -59,6 +59,9 @@ Runs are numbered as in `runs/runs.rst`.
 | Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 105,093 routed, 8 SRAMs | run 3, run 5 |
 | Liberty against extracted port slack | within 10 ps at SS, TT, FF | not compared (open) | `make views` writes the views |
 
+A second whole run with `--record` (commit 06d62ad) read 24 checks
+passed and `ir`, `slack` and `electrical` open; its one failure was the
+row for the run record, which that run wrote and which is now removed.
 The misses stand in `signoff/pending` with their figures and causes.
 Setup, hold and slew need repair on extracted parasitics, a scripted ECO
 stage that the flow does not have yet. The IR drop needs a denser supply
