@@ -38,6 +38,7 @@
       "+test=packets",
       "+test=readback",
       "+test=histogram",
+      "+test=histogram_preload +hist_preload=tests/cases/histogram_preload/preload.hex",
       "+test=shapes",
       "+test=reset_traffic",
       "+test=corners"

@@ -35,7 +35,10 @@ The model refuses to produce expectations where the specification leaves the
 outcome open. A READ_HIST or CLEAR_HIST within 64 edges of a histogram count,
 a count during a readback of the same branch or within 200 edges after a
 clear, a claim before the window is loaded, and a reset pulse shorter than
-6 edges all stop the generator with an error.
+6 edges all stop the generator with an error. An SRAM preload (section 2)
+is refused unless its bin is at zero, the branch has not counted for 64
+edges, no readback of the branch is under way, the last reset or clear is
+more than 200 edges back and the low byte of the word is zero.
 
 2 Runs
 ======
@@ -78,6 +81,9 @@ The runs are listed in the table below.
    histogram          15        51,065   Worst case of the split bin counters on both
                                          branches at once, both read while stopped, then
                                          a clear and a sweep of every bin edge on branch 1.
+   histogram_preload  4         3,703    SRAM words of bins 100 and 27 preloaded one flush
+                                         below the carries into bits 62 and 63, read back,
+                                         then 600 samples into each bin on both branches.
    shapes             10        4,154    Shape change inside a window, window writes against
                                          the busy and enable rules, three overlapping
                                          shape-1 windows on both branches, then shape 1
@@ -92,7 +98,7 @@ The runs are listed in the table below.
                                          per branch over all 48 seed intervals.
    =================  ========  =======  ======================================================
 
-The runs add up to 120,225 edges and 6.0 MB of case files.
+The runs add up to 123,928 edges and 6.2 MB of case files.
 
 The histogram run drives the same fill into both branches, in parallel. It
 sends 256 rounds of one sample per bin, so that every low counter reaches
@@ -103,6 +109,22 @@ flushes. Long runs into twelve bins per branch, bin 100 among them, then
 bring each of those bins to at least four carries, which a 2-bit pending
 count cannot hold without flushes. The generator checks the counts of both
 readbacks against the stimulus and checks the isolated carries.
+
+A bin would need 2^62 samples before bit 62 of its SRAM word is written
+as 1, so the histogram_preload run starts two bins close to the top. It
+is given ``+hist_preload=tests/cases/histogram_preload/preload.hex``, and
+the 128x64 SRAM model of ``tb/sram/`` then writes each listed word at the
+listed clock edge into the histogram SRAM of both branches. Without the
+plusarg the model is unchanged. Bin 100 is preloaded with 2^62 − 256 and
+bin 27 with 2^63 − 256, after the clear sweep and before any count. A
+READ_HIST of branch 0 returns the two words. The 256th sample into a bin
+then carries, and its flush writes bit 62 (bin 100) or bit 63 (bin 27)
+as the only one in the word. 600 samples per bin give two flushes each,
+and the final reads expect 2^62 + 344 and 2^63 + 344. The testbench
+fails a run whose case folder holds ``preload.hex`` without the matching
+plusarg, and a run given the plusarg without the file. The words are
+not written by the testbench itself, because the design check of the
+sign-off rejects a testbench that reaches inside the design.
 
 In the shapes run three pulses 14 samples apart claim engines 0, 1 and 2
 with shape 1, whose taps run from 0 to 8192. The generator asserts
@@ -324,6 +346,9 @@ The files of each run are listed below.
    expected_cfg.hex         4                       every response word in order
    expected_cfg_edges.hex   8 4                     one per response: edge of its
                                                     header on cfg_out, words
+   preload.hex              8 2 16                  histogram_preload only, one per
+                                                    preloaded word: clock edge, bin,
+                                                    SRAM word
    =======================  ======================  ===================================
 
 The sample on the inputs at edge n is on the outputs at edge n + 54, driven
@@ -452,27 +477,76 @@ SI of chain 3 tied low failed in the chain trace.
 ================
 
 The sign-off mutation check (``signoff run signoff/cfr.toml --only
-mutants``) replays the eleven runs against single-bit mutants of the RTL.
-The current runs catch 27 of the 30 mutants drawn over all modules (90 %,
+mutants``) replays the twelve runs against single-bit mutants of the RTL.
+The current runs catch 28 of the 30 mutants drawn over all modules (93.3 %,
 with 2 more proved equivalent) and all 20 control mutants (3 more proved
-equivalent). The three survivors are listed below.
+equivalent). The results with and without the histogram_preload run are
+listed below.
+
+.. table:: Mutation check results
+
+   ===========================  =================  =================  =============
+   Draw                         Eleven runs        Twelve runs        Bar
+   ===========================  =================  =================  =============
+   All modules, caught          27 of 30 (90.0 %)  28 of 30 (93.3 %)  at least 85 %
+   All modules, equivalent      2                  2
+   Control logic, caught        20 of 20           20 of 20           at least 70 %
+   Control logic, equivalent    3                  3
+   Check time, four threads     381 s              404 s
+   ===========================  =================  =================  =============
+
+The histogram_preload run (section 2) catches the mutant with bit 62 of the
+histogram SRAM write data of branch 0 stuck at 0. Its first flush of
+bin 100 writes zero instead of 2^62, and the final READ_HIST of branch 0
+fails at word 401 of 513, the top word of bin 100, which reads 0000
+instead of 4000.
+
+The two survivors are listed below.
 
 .. table:: Surviving mutants
 
    ==========================================  ============================================
    Mutant                                      Reason no run catches it
    ==========================================  ============================================
-   Threshold unit clock gate enable stuck      The unit is clocked at every edge, which
-   at 1                                        changes power only
-   Bit 62 of the histogram SRAM write data     A bin must reach 2^62 counts before the bit
-   of branch 0 stuck at 0                      is written as 1
-   Bit 5 of the low partial product            Equivalent. The high partial product enters
-   mh × t1[7:0] of branch 0 stuck at 1         8 bits up, so bit 5 of the sum is bit 5 of
-                                               the low one, and setting it never carries
-                                               into bit 16. All 196,608 values of mh give
-                                               the same t2. The equivalence proof of the
-                                               check timed out
+   Threshold unit clock gate enable            The unit is clocked at every edge, which
+   (``unit_enable``) stuck at 1                changes power only. No port shows the gated
+                                               clock, and the testbench may not reach
+                                               inside the design. The equivalence proof of
+                                               the check does not finish in its time
+   Bit 5 of the low partial product            Equivalent, as shown below. The equivalence
+   mh × t1[7:0] of branch 0 stuck at 1         proof of the check does not finish in its
+                                               time
    ==========================================  ============================================
+
+The threshold unit must be idle after its local reset whenever neither
+meter reports an interval end and no job is held or running. A job takes
+about 60 clocks, and a request of the other branch can wait for one job,
+so the gated clock must be still from about 130 edges after the last
+accepted sample on either branch. In a scratch copy of the testbench, an
+assertion that the gated clock does not rise more than 200 edges after
+the last accepted sample or reset edge held in all twelve runs on the
+RTL and failed all twelve at edge 210 with the enable tied high. It
+names ``dut.u_threshold``, so the design check of the sign-off rejects
+it (bench/inside). The mutants are also simulated on a flattened netlist
+without that scope, in which that testbench does not build. The
+assertion is therefore not part of the testbench, and the mutant stays a
+survivor.
+
+The partial products of the Newton step enter the sum as
+t2_sum = {mh × t1[15:8], 8'd0} + mh × t1[7:0], and t2 = t2_sum[32:16].
+Bits 7 to 0 of the sum are bits 7 to 0 of the low product, because the
+high product is 0 there and no carry enters an addition from above.
+Forcing bit 5 of the low product to 1 either leaves it unchanged or adds
+2^5 to a sum whose bit 5 is 0, which sets that bit and carries nowhere.
+t2 is therefore the same for every mh and t1, and the mutant is
+equivalent. ``tests/rsqrt/check_low_product.py`` shows it exhaustively.
+It reads the t1 table of the RTL, checks that the two byte products add
+up to mh × t1 for every normalised mh, and compares t2 with and without
+the forced bit for all 262,144 values of the 18-bit mh. It passes in
+under a second. A copy that adds 32 to the low product instead of
+forcing the bit fails for 89 values of mh, and a copy that shifts the
+high product by 7 bits fails the sum check for all 196,608 normalised
+values.
 
 9 Sign-off
 ==========

@@ -268,10 +268,13 @@ class Response:
 
 class CfrModel:
 
-    def __init__(self, instance, trace=False):
+    def __init__(self, instance, trace=False, preloads=()):
         self.instance = instance & 0xF
         self.trace = trace
         self.edge = 0
+        self.preloads = {}
+        for edge, index, word in preloads:
+            self.preloads.setdefault(edge, []).append((index, word))
         self.windows = [[None] * TAPS for _ in range(2)]
         self.low_run = 0
         self.release = None
@@ -306,6 +309,9 @@ class CfrModel:
         j = self.edge
         self.edge += 1
         rst_n, valid0, i0, q0, valid1, i1, q1, cfg_valid, cfg_data = row
+        loads = self.preloads.pop(j, [])
+        if loads and (not rst_n or self.release is None or j < self.release):
+            raise ModelError("edge %d: SRAM preload in reset or an ignored edge" % j)
         streams = ((valid0, to_signed(i0), to_signed(q0)),
                    (valid1, to_signed(i1), to_signed(q1)))
 
@@ -348,6 +354,9 @@ class CfrModel:
 
         for action in self.events.pop(j, []):
             action()
+
+        for index, word in loads:
+            self._preload(j, index, word)
 
         # Values on the ports at edge j + 1
         tx = [self.outputs[b].pop(j, None) for b in range(2)]
@@ -654,6 +663,25 @@ class CfrModel:
         self.response = Response(end + RESPONSE_DELAY - 1, words)
         branch.read_window = (end, self.response.last_edge)
 
+    def _preload(self, j, index, word):
+        # The SRAM model writes the word into the histogram SRAM of both
+        # branches. The count is defined only for a bin at zero and at rest.
+        if word & 0xFF or not 0 <= word <= MASK64:
+            raise ModelError("edge %d: SRAM preload %x is not a count above the low byte" % (j, word))
+        for branch in self.branches:
+            window = branch.read_window
+            if window and window[0] <= j <= window[1]:
+                raise ModelError("edge %d: SRAM preload during a READ_HIST of branch %d"
+                                 % (j, branch.index))
+            swept = max(self.release, -1 if branch.clear_edge is None else branch.clear_edge)
+            if j <= swept + CLEAR_SWEEP:
+                raise ModelError("edge %d: SRAM preload of branch %d within a clear sweep"
+                                 % (j, branch.index))
+            if branch.bins[index] or branch.last_count > j - HISTOGRAM_QUIET:
+                raise ModelError("edge %d: SRAM preload of bin %d of branch %d while it counts"
+                                 % (j, index, branch.index))
+            branch.bins[index] = word
+
     def _clear_histogram(self, end, index):
         branch = self.branches[index]
         window = branch.read_window
@@ -685,8 +713,8 @@ def read_hex(path, fields):
     return records
 
 
-def run(instance, rows):
-    model = CfrModel(instance)
+def run(instance, rows, preloads=()):
+    model = CfrModel(instance, preloads=preloads)
     tx = ([], [])
     words = []
     packets = []
@@ -712,7 +740,10 @@ def check_case(folder):
     rows = read_hex(folder / "stimulus.hex", len(STIMULUS_WIDTHS))
     if len(rows) != edges:
         raise ModelError("%s: %d stimulus lines, meta.hex gives %d" % (folder, len(rows), edges))
-    _, tx, words, packets = run(instance, rows)
+    preloads = []
+    if (folder / "preload.hex").exists():
+        preloads = read_hex(folder / "preload.hex", 3)
+    _, tx, words, packets = run(instance, rows, preloads)
 
     expected = (read_hex(folder / "expected_tx0.hex", 2)[:count0],
                 read_hex(folder / "expected_tx1.hex", 2)[:count1])

@@ -146,6 +146,7 @@ class Case:
         self.cfg_at = FIRST_EDGE
         self.junk_lane = False
         self.junk_stream = [False, False]
+        self.preloads = []
 
     def extend(self, edge):
         while len(self.rows) <= edge:
@@ -236,6 +237,11 @@ class Case:
         self.cfg_at = FIRST_EDGE
         self.load_windows()
 
+    def preload(self, edge, index, word):
+        # histogram SRAM word of both branches, written by the SRAM model
+        self.extend(edge)
+        self.preloads.append((edge, index, word))
+
     def final_reads(self, histograms=()):
         self.cfg_at = max(self.cfg_at, self.last_valid() + QUIET_EDGES)
         for address in ALL_REGISTERS:
@@ -256,7 +262,7 @@ class Case:
             if self.junk_lane and not row[7]:
                 row[8] = self.rng.getrandbits(16)
 
-        model = cfr.CfrModel(self.instance, trace=True)
+        model = cfr.CfrModel(self.instance, trace=True, preloads=self.preloads)
         self.tx = ([], [])
         self.words = []
         self.packets = []
@@ -319,6 +325,9 @@ class Case:
         meta = (self.instance, len(self.rows), len(self.tx[0]), len(self.tx[1]),
                 len(self.words), len(self.packets), 1 if self.throughput else 0)
         emit("meta.hex", [" ".join("%08x" % value for value in meta)], None)
+        if self.preloads:
+            emit("preload.hex",
+                 ["%08x %02x %016x" % record for record in self.preloads], None)
 
 
 def control(enable=False, adaptive=False, shape=0, histogram=False, interval=8):
@@ -873,6 +882,54 @@ def run_histogram():
     return case
 
 
+# One flush below the carries into bits 62 and 63
+PRELOAD_WORDS = {100: (1 << 62) - 256, 27: (1 << 63) - 256}
+PRELOAD_FILL  = 600
+
+
+def run_histogram_preload():
+    case = Case("histogram_preload", instance=4, seed=909)
+    case.setup()
+    for branch in (0, 1):
+        case.write(0x10 * branch + cfr.CONTROL, control(histogram=True))
+
+    # SRAM words set by the SRAM model, read once before counting
+    loaded = case.cfg_at + 4
+    for index, word in PRELOAD_WORDS.items():
+        case.preload(loaded, index, word)
+    before = case.read_hist(0, at=loaded + 1)
+
+    # two carries into each preloaded bin, the bins in opposite order on the branches
+    start = case.cfg_at + 4
+    for branch, order in ((0, (100, 27)), (1, (27, 100))):
+        fill = []
+        for index in order:
+            sample = pair_for_power(bin_lower_edge(index) + 5, case.rng)
+            assert cfr.histogram_bin(cfr.sample_power(*sample)) == index
+            fill += [sample] * PRELOAD_FILL
+        case.samples(branch, start, fill)
+    case.final_reads()
+    after = [case.read_hist(branch) for branch in (0, 1)]
+    case.extend(case.cfg_at + 16)
+
+    case.finish()
+    expected = [0] * cfr.BINS
+    for index, word in PRELOAD_WORDS.items():
+        expected[index] = word
+    assert case.read_bins(before) == expected
+    for index, word in PRELOAD_WORDS.items():
+        expected[index] = word + PRELOAD_FILL
+    for end in after:
+        assert case.read_bins(end) == expected
+
+    # The first flush of bin 100 writes bit 62 as the only one of its word,
+    # and that of bin 27 bit 63. Either bit stuck at 0 in the write data
+    # changes the readback by 2^62 or 2^63.
+    assert PRELOAD_FILL // 256 == 2
+    assert expected[100] >> 62 == 1 and expected[27] >> 63 == 1
+    return case
+
+
 END_TAPS      = {0: 6000, 63: 4000}
 ROUND_OFFSETS = (0, 7, 14)
 
@@ -1260,8 +1317,8 @@ def run_corners():
 
 
 RUNS = [run_workload, run_isolated_peak, run_engine_exhaustion, run_threshold_adapt,
-        run_mode_switch, run_packets, run_readback, run_histogram, run_shapes,
-        run_reset_traffic, run_corners]
+        run_mode_switch, run_packets, run_readback, run_histogram, run_histogram_preload,
+        run_shapes, run_reset_traffic, run_corners]
 
 
 def main():

@@ -140,7 +140,11 @@ module cfr_tb;
     end
 
   task automatic load_case();
-    int words;
+    int    words;
+    int    handle;
+    string preload_path;
+    string preload_given;
+    logic  preload_named;
 
     `LOAD_TABLE("meta.hex", meta, 7, 32'hFFFF_FFFE)
     if (errors > 0)
@@ -173,6 +177,18 @@ module cfr_tb;
       words += int'(expected_packet[2 * packet + 1]);
     if (words != expected_words)
       fail($sformatf("packet lengths add up to %0d words, meta.hex gives %0d", words, expected_words));
+
+    // The histogram SRAM model reads the preload file of its own plusarg, so the two must agree.
+    preload_path  = {"tests/cases/", test_name, "/preload.hex"};
+    preload_named = $value$plusargs("hist_preload=%s", preload_given);
+    handle        = $fopen(preload_path, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      if (!preload_named || preload_given != preload_path)
+        fail($sformatf("this run needs +hist_preload=%s", preload_path));
+    end else if (preload_named) begin
+      fail($sformatf("+hist_preload=%s given, but the run has no %s", preload_given, preload_path));
+    end
   endtask
 
   // ----------------------------------------------------------------
