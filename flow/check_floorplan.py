@@ -26,8 +26,10 @@ HISTOGRAM_EAST_MARGIN = 15.0
 SRAM_ORIENTS = {"N", "FN", "FS", "S"}
 MIRROR_NS = {"N": "FS", "FN": "S"}
 
-# Die outline fixed at RTL freeze (width, height in um)
+# Die outline fixed at RTL freeze (width, height in um), and the core
+# that settings.tcl sets as numbers inside a 1.08 um margin
 FROZEN_DIE = (189.972, 135.0)
+FROZEN_CORE = (187.812, 132.84)
 
 
 def bus(name, high):
@@ -187,7 +189,8 @@ def overlap(a, b):
 
 def check_settings(settings):
     expected = {
-        "utilization": UTILIZATION, "aspect": ASPECT, "side_slots": SIDE_SLOTS,
+        "frozen_core_width": FROZEN_CORE[0], "frozen_core_height": FROZEN_CORE[1],
+        "side_slots": SIDE_SLOTS,
         "scan_chains": SCAN_CHAINS,
     }
     for name, value in expected.items():

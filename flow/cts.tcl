@@ -103,13 +103,13 @@ report_worst_slack -min -digits 1
 # Setup in functional mode (scan_en low); hold with scan_en free, so
 # that shift paths are repaired too. Hold is checked at SS and FF.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Hold buffers can land on setup paths, which a second pass mends
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
 detailed_placement

@@ -23,6 +23,7 @@ check_placement -verbose
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+set_thread_count $route_threads
 detailed_route \
   -output_drc $build/logs/droute_drc.rpt \
   -droute_end_iter 64 \

@@ -25,7 +25,11 @@ set dbu   [$block getDefUnits]
 # Outline
 # ==================================================================
 
-# Cell and SRAM area of the synthesized netlist
+# The outline was frozen with the RTL (specification, section 5.7):
+# 54% starting utilization at 1.4 : 1 gave a core of 187.812 x
+# 132.84 um (3478 sites by 492 rows) inside a 1.08 um margin. The
+# numbers are set in settings.tcl and no longer follow the netlist.
+# The utilization that they give is only reported.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,22 +41,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Row count rounded to 4 mod 8 (rows of 0.27 um above a 1.08 um
-# margin). The core top is then a multiple of the 0.048 um M4
-# pitch, so SRAM pins in both halves land on M4 tracks.
-set row_height 0.27
-set rows [expr {8 * round((sqrt($core_area / $aspect) / $row_height - 4) / 8.0) + 4}]
-set core_height [expr {$rows * $row_height}]
-
-set site_width 0.054
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cfr outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f um2, %d rows), die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $rows $die_width $die_height]
+set row_height  0.27
+set site_width  0.054
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+foreach {name value grid} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  set steps [expr {$value / $grid}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "frozen $name $value um is not a whole number of $grid um steps"
+  }
+}
+puts [format "cfr outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%d rows, %.1f%% used), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height [expr {round($core_height / $row_height)}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

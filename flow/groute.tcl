@@ -36,20 +36,23 @@ report_stage "after global route"
 # Repair on global-route parasitics
 # ==================================================================
 
-repair_design
+# Global-route parasitics read setup about 21 ps and hold about 6 ps
+# better than extraction did in run 5, and slews up to 10% lower, so
+# repair aims past each limit by that gap.
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_design.rpt
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Hold buffers can land on setup paths, which a second pass mends
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
 global_route -start_incremental

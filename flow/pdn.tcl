@@ -32,18 +32,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 repeats every 150 tracks (9.6 um). Tracks 0-49 of each period
-# are the free band, VDD is centred on track 75 and VSS on track
-# 125 (3.2 um apart). Track t lies at x = 0.016 + 0.064 t from the
-# die origin, so the first VDD strap edge is 4.544 um from the die
-# and 3.464 um from the core.
+# are the free band. VDD is a group of straps centred on track 75 and
+# VSS on track 125, since the width table of M7 stops at 0.544 um.
+# Spread over 38 tracks, each group reaches two SRAMs where it falls
+# on their shared edge. Track t lies at x = 0.016 + 0.064 t from the
+# die origin. pdngen takes a strap's offset to its centre, measured
+# from the core edge, and would put the ground net first in a pair,
+# so each strap gets a stripe of its own.
 set m7_track_pitch 0.064
 set m7_track_first 0.016
 set core_x0 [expr {[$core xMin] / double($dbu)}]
-set vdd_centre [expr {$m7_track_first + 75 * $m7_track_pitch}]
-set m7_offset  [expr {$vdd_centre - $m7_strap_width / 2 - $core_x0}]
-set m7_spacing [expr {50 * $m7_track_pitch - $m7_strap_width}]
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing \
-  -pitch $m7_period -offset $m7_offset -extend_to_boundary
+foreach {net track} {VDD 75 VSS 125} {
+  foreach offset $m7_strap_tracks {
+    set centre [expr {$m7_track_first + ($track + $offset) * $m7_track_pitch}]
+    add_pdn_stripe -grid core -layer M7 -nets $net -width $m7_strap_width \
+      -pitch $m7_period -offset [expr {$centre - $core_x0}] -extend_to_boundary
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,14 +62,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # SRAM grid
 # ==================================================================
 
-# The SRAM supply pins are horizontal M4 rails. M5 straps cross
-# them at 1.2 um and reach the M6 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_64x28 fakeram7_128x64} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.3
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# The SRAM supply pins are horizontal M4 rails, eight a net, 0.768 um
+# apart. The core M6 pitch of 5.4 um would cross a 6 um window SRAM
+# once, so all its current would run through one M6 pair. Each SRAM
+# gets M5 straps at 0.6 um over its rails and M6 pairs of its own up
+# to the M7 straps: eight over a window SRAM, fourteen over a
+# histogram SRAM, which leaves M6 tracks over it for the east pins.
+# The grids have no halo. With one, each of the two window SRAMs that
+# abut stops its straps a halo short of the other, and neither reaches
+# the M7 straps over their shared edge.
+foreach {grid cells m6_pitch} [list \
+  window    fakeram7_64x28  $window_m6_pitch \
+  histogram fakeram7_128x64 $histogram_m6_pitch] {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo {0 0 0 0}
+  add_pdn_stripe  -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.3
+  add_pdn_stripe  -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.3
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.08 0.08}
+}
 
 pdngen
 

@@ -13,7 +13,11 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 
 buffer_ports -inputs -outputs
-repair_design
+
+# Placement parasitics read slews about 10% below extraction (run 5:
+# 354 ps extracted where 320 ps had been met), so repair aims below
+# the 320 ps limit by that much.
+repair_design -slew_margin $slew_margin
 
 # Setup is repaired with scan_en held low, as in functional mode.
 # Shift paths have the 10 ns shift period, and timing the scan_en

@@ -7,6 +7,8 @@
 # ==================================================================
 
 set threads            8
+# Detailed routing runs alone on the machine, at a fixed count of its own
+set route_threads      12
 set site               asap7sc7p5t
 # Synthesis keeps scan flops and clock gates out (Makefile DONT_USE).
 # After the scan swap they may be sized like any other cell.
@@ -18,9 +20,11 @@ set max_routing_layer  M7
 # Floorplan
 # ==================================================================
 
-# (cells + SRAMs) / core at the first synthesis, width : height
-set utilization        0.54
-set aspect             1.4
+# Core frozen with the RTL (specification, section 5.7): 3478 sites
+# of 0.054 um by 492 rows of 0.27 um, from 54% utilization of the
+# first synthesis at 1.4 : 1. The die adds the margin on each side.
+set frozen_core_width  187.812
+set frozen_core_height 132.84
 
 # Die margin of 4 rows (1.08 um = 4 x 0.27 = 20 x 0.054) on every
 # side, for the pin shapes and their first via
@@ -50,11 +54,18 @@ set pin_length         0.5
 # Power grid
 # ==================================================================
 
-# M7 period 9.6 um = 150 tracks of 0.064 um: one VDD and one VSS
-# strap and a free band of 50 tracks (3.2 um), one third
+# M7 period 9.6 um = 150 tracks of 0.064 um: a VDD and a VSS group
+# of straps and a free band of 50 tracks (3.2 um), one third
 set m7_period          9.6
 set m7_band            3.2
 set m7_strap_width     0.544
+# Strap centres of each net, in tracks from track 75 (VDD) or 125 (VSS)
+set m7_strap_tracks    {-19 -6 6 19}
+
+# SRAM grids (see pdn.tcl)
+set sram_m5_pitch      0.6
+set window_m6_pitch    0.768
+set histogram_m6_pitch 1.536
 
 # ==================================================================
 # Placement
@@ -63,3 +74,9 @@ set m7_strap_width     0.544
 set place_density      0.62
 set max_fanout         24
 set scan_chains        16
+
+# Repair margins past the limits (slew in %, slack in ps), from the
+# gap between global-route parasitics and extraction in run 5
+set slew_margin        12
+set setup_margin       20
+set hold_margin        10

@@ -78,3 +78,17 @@ max    = 60
 figure = "latency_spread_clocks"
 value  = "bench_max_latency_clocks - bench_min_latency_clocks"
 max    = 0
+
+# Outline fixed at RTL freeze: 54% starting utilization at 1.4 : 1,
+# die 189.972 x 135.0 um
+[[goal]]
+figure = "die_area_um2"
+max    = 25646.3
+
+[[goal]]
+figure = "die_width_um"
+max    = 189.98
+
+[[goal]]
+figure = "die_height_um"
+max    = 135.01
