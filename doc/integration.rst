@@ -19,83 +19,193 @@ packets and registers in the interface specification.
 2 Hand-off views
 ================
 
-The Makefile is to build every view from the routed database. The flow
-ends at detailed placement today, so none of these views exists yet. The
-views are listed below.
+Every view is written from the final database. The flow reaches it
+through placement, clock tree, global and detailed routing, a repair on
+extracted parasitics with an incremental route, and fill. ``make gds``
+writes the GDS, and ``make views`` writes the other views into
+``build/flow/views/``. The views are listed below.
 
 .. table:: Hand-off views
 
    ===============  ============================================================
    View             Contents
    ===============  ============================================================
-   LEF              outline, signal pins, M7 supply pins, obstructions on M1
-                    to M7 with the reserved M7 bands left free
-   GDS              full layout, SRAM and standard cell masters by reference
-   Netlist          Verilog of the scan-inserted, routed design
-   Liberty          timing models at SS (0.63 V, 100 °C), TT and FF
-   SPEF             extracted parasitics of the routed design
+   LEF              outline, signal pins, M7 supply pins, obstruction on M1 to
+                    M6 over the whole macro and on M7 outside the free bands
+   GDS              full layout with the standard cell layouts. The SRAM cells
+                    are empty, because the platform gives the fakeram7
+                    macros as abstracts only.
+   Netlist          flat Verilog of the scan-stitched, routed design, without
+                    tap, filler and decap cells
+   Liberty          one timing model each at SS (0.63 V, 100 °C), TT and FF
+   SPEF             parasitics of the routed design, one file per corner
    SDC              constraints of the modes ``func`` and ``shift``
    Pin-order file   edge, slot, layer and offset of every pin
    ===============  ============================================================
 
-At every port the slack of the Liberty model agrees with the extracted
-timing of the macro within 10 ps at each of the three corners.
+The platform has one set of extraction rules, so the three SPEF files
+hold the same extraction.
+
+2.1 Timing models
+-----------------
+
+Each Liberty view is written in an OpenROAD session of its own, with the
+libraries of its corner only, from the final database and its SPEF. With
+several corners loaded in one session, the FF view took the clock-to-output
+delays of SS. The session reads the functional constraints without the
+driving cells of the ports, because the model writer folds a port's
+driving cell into every arc of that port, the clock port's as well. The
+chip's own drivers take their place when the view is used.
+
+The chip reads one view per corner. The views model functional mode, with
+``scan_en`` held at 0, so the paths of ``scan_en`` and ``scan_in`` are not
+in them. Shift mode is timed on the netlist with the SPEF and the shift
+constraints. Each port arc contains the macro's own clock path from the
+``clk`` pin.
+
+The model check compares every view with the flat routed netlist and its
+SPEF at the same corner, each in a session of its own. Both read the
+functional constraints. The flat side counts the port budgets from the
+clock arrival at the reference register of the constraints, and the
+model's clock pin is set ahead by that arrival, so that both sides time
+from the same edge. The setup and hold slack of the view must agree with
+the flat netlist within 10 ps at every port, at SS, TT and FF. The README
+gives the result of the check for the release run.
 
 3 Placement and pins
 ====================
 
-The instances are stacked in one column at the same x, with the same
-orientation. The west and east edges share one grid of 87 pin slots at a
-pitch of 1.472 µm, and every east pin has the slot and layer of its west
-counterpart. Each branch bus therefore runs straight across the column
-from the interpolator to the framer, on M4 and M6 alternately. The four
-slots of ``cfg_instance_id`` are empty on the east edge. The slot of every
-bit will be given in the pin-order file, and ``flow/io_pins.tcl`` sets it.
+The chip arrays 16 instances in one column, all at the same x and in
+orientation R0. The interpolator of each instance sits one row away to
+the west, and its DAC framer across the array to the east. The port
+budgets of 330 ps outside the inputs and 370 ps outside the outputs
+(specification, section 6.2) assume this arrangement.
 
-The north pins are on M5. ``clk`` is at the centre of the north edge.
+The west and east edges share one grid of 87 pin slots at a pitch of
+1.472 µm, centred on the core and counted from the north. Slots alternate
+between M4 and M6, starting with M4, and an M4 pin moves to the nearest
+M4 track by the same amount on both edges. Every east pin therefore has
+the offset and the layer of its west counterpart (``tx0_in_i[5]`` and
+``tx0_out_i[5]``), and each branch bus runs straight across the column.
+The four slots of ``cfg_instance_id`` are empty on the east edge. The
+groups of slots are given in the specification, section 5.4, and the
+pin-order file gives the slot, layer and offset of every pin.
+
+The north pins are on M5. ``clk`` is at the centre of the north edge, in
+the gap between the window SRAMs. ``rst_n``, ``scan_en`` and ``scan_in``
+lie in the widest gap west of ``clk``, and ``scan_out`` in the widest gap
+east of it. The LEF obstructs M1 to M6 over the whole macro, so these
+pins are reached from outside the north edge, and the column must leave a
+routing channel above every instance.
 
 4 Routing over the macro
 ========================
 
-The macro uses M1 to M7 for signals. It leaves one third of the M7 tracks
-free of every shape for array wiring, in bands that repeat every 150 M7
-tracks (9.6 µm), as described in the specification, section 5.5. Counted
+The macro routes signals on M1 to M7 and leaves M8 and M9 to the chip.
+The chip reserves one third of the M7 tracks across the macro for array
+wiring. The macro divides its width into periods of 150 M7 tracks
+(9.6 µm), counted from its west edge, and leaves the first 50 tracks of
+every period free of every shape (specification, section 5.5). Counted
 from the macro origin, band p covers the M7 track centres from
-0.016 + 9.6 p µm to 3.152 + 9.6 p µm. The macro origin must be
-placed on the chip's M7 track grid so that these tracks line up. M8 and M9
-are left to the chip.
+0.016 + 9.6 p µm to 3.152 + 9.6 p µm, for p from 0 to 19. The LEF
+obstructs M7 everywhere outside the bands.
+
+The macro's M7 tracks lie at x = 0.016 + 0.064 t µm from its origin,
+which is the platform's M7 track grid. The chip's M7 tracks run through
+the bands only if the macro origin is placed on that grid. With the
+platform grid on the chip (offset 0.016 µm, pitch 0.064 µm), the x of the
+origin must be a multiple of 0.064 µm.
 
 5 Power
 =======
 
-The supply pins are the M7 straps of ``VDD`` and ``VSS``, one pair in
-every 9.6 µm period, over the full height of the macro. The chip's M8
-straps must cross them at a pitch of at most 10 µm per net, with a via
-stack at every crossing. The IR analysis of the macro takes its power
-sources only at these crossings. In the layout of run 5 the ``VSS`` straps
-are centred at x = 4.544 + 9.6 p µm and the ``VDD`` straps at
-x = 7.744 + 9.6 p µm from the macro origin. That is 0.272 µm west of the M7
-tracks that the specification plans, with the two nets in the other order,
-and is listed as open in ``signoff/pending``. The reserved bands are not
-affected. If the chip's M8 pitch is coarser, the
-macro's IR result no longer holds and must be rerun with the chip's
-pitch.
+The supply pins are M7 straps of ``VDD`` and ``VSS`` over the full height
+of the macro. In every 9.6 µm period each net has a group of four straps,
+0.544 µm wide, centred on track 75 (``VDD``) or track 125 (``VSS``) of the
+period, at tracks 75 ± 6 and 75 ± 19 and at 125 ± 6 and 125 ± 19. Counted
+from the macro origin, the ``VDD`` group of period p is centred at
+x = 4.816 + 9.6 p µm and the ``VSS`` group at x = 8.016 + 9.6 p µm. The
+strap centres are listed below.
+
+.. table:: M7 supply straps
+
+   =======  ==============================================  ================
+   Net      Strap centres, x (µm)                           Periods
+   =======  ==============================================  ================
+   VDD      3.600, 4.432, 5.200 and 6.032, each + 9.6 p     p from 0 to 19
+   VSS      6.800, 7.632, 8.400 and 9.232, each + 9.6 p     p from 0 to 18
+   =======  ==============================================  ================
+
+The ``VSS`` group of period 19 would lie beyond the east edge of the
+core, so ``VSS`` has one group fewer.
+
+The IR analysis of the macro takes its power sources only where the
+chip's M8 straps cross the M7 straps. It assumes M8 straps at a pitch of
+10 µm per net, ``VDD`` at y = 5 + 10 q µm and ``VSS`` at y = 10 + 10 q µm
+from the macro origin, with a via stack at every crossing of each strap
+of a group. With a coarser M8 pitch, other rows or fewer vias, the
+macro's IR result no longer holds and must be rerun with the chip's grid.
+Every instance sees these rows only if the pitch of the column is a
+multiple of 10 µm. Otherwise the rows fall elsewhere in some instances,
+and at a pitch of an odd multiple of 5 µm every second instance finds the
+rows of the two nets exchanged. The analysis must then be rerun for those
+positions.
 
 The chip gives this macro a static IR drop of 2% of the supply per rail,
 measured from the M8 crossings to the cells. The drop of the chip's own
-grid down to M8 adds to it and belongs to the chip's budget.
+grid down to M8 adds to it and belongs to the chip's budget. The README
+gives the drop of each rail for the release run.
 
 6 Clock
 =======
 
-The chip balances one clock tree across all 16 instances. The macro's own
-tree is built from the ``clk`` pin and its insertion delay is part of the
-Liberty model. The chip must balance to the macro's registers, so that
-their mean clock arrival matches that of the interpolator and framer
-registers. The port budgets of 330 ps at the inputs and 370 ps at the
-outputs hold only under that condition.
+``clk`` enters at the centre of the north edge. The macro's own tree is
+built from the pin with SLVT buffers, and every register and SRAM clock
+pin is a sink of it. The chip balances one clock tree across all 16
+instances and their interpolator and framer registers. It balances to the
+macro's registers, not to the ``clk`` pin, so that their mean clock
+arrival matches the arrival at the interpolator and framer registers. The
+port budgets of 330 ps and 370 ps hold only under this condition, because
+the macro's constraints count them from that mean arrival. In the chip's
+tree the ``clk`` pin of each instance is therefore a sink with an
+insertion delay equal to the macro's mean arrival, and the chip's tree
+reaches it that much earlier than a plain register.
 
-7 Latency
+The clock figures of run 5 (commit 2dab3d2) are listed below. The
+insertion delay is the latest arrival at any sink at SS, derates
+included, and the skew is the spread of those arrivals.
+
+.. table:: Clock figures of run 5
+
+   ==========================================  ==========  ==========
+   Figure                                      Limit       Run 5
+   ==========================================  ==========  ==========
+   Insertion delay at SS, own clock report     350 ps      290.3 ps
+   Skew at SS, own clock report                80 ps       54.0 ps
+   Mean arrival at the registers, sign-off                 240.6 ps
+   ==========================================  ==========  ==========
+
+Both reports read extracted parasitics. The README gives the same
+figures for the release run, and the chip must balance to those.
+
+7 Reset
+=======
+
+``rst_n`` is synchronous to ``clk`` and active low. It is captured by a
+register at the pin and reaches the logic through a tree of four register
+stages in total. The stream output registers and the response lane also
+take it straight from the pin, so that no output is valid while the tree
+fills. It is timed like every other input, with 330 ps outside the macro.
+It must be low for the shortest pulse of the interface specification,
+section 4, and inputs are ignored until the first accepting edge given
+there.
+
+All 16 instances should be released at the same edge, so that their
+first valid outputs coincide. A reset in mid-traffic loses the samples in
+flight and any packet that has not completed. The window SRAMs keep their
+contents.
+
+8 Latency
 =========
 
 Every sample leaves 53 clocks after it enters, in both branches and in
@@ -103,38 +213,8 @@ every instance (interface specification, section 3). No configuration
 changes the latency. The DAC branches stay aligned as long as every
 instance receives its samples at the same edge.
 
-8 Figures for the chip
-======================
-
-The limits and the figures measured on the routed macro are listed below.
-
-.. table:: Limits and measured figures
-
-   ==============================================  ==========  ==========
-   Item                                            Limit       Measured
-   ==============================================  ==========  ==========
-   Clock insertion delay at SS                     350 ps
-   Clock skew at SS                                80 ps
-   Latency, every branch and instance              53 clocks
-   Static IR drop, VDD                             2%
-   Static IR drop, VSS                             2%
-   ==============================================  ==========  ==========
-
-The measured figures come from the run records in ``runs/``. The latency
-is the ``latency_clocks`` figure of the testbench.
-
-9 Reset
-=======
-
-``rst_n`` is synchronous to ``clk`` and is timed like any other input. It
-must be low for the shortest pulse of the interface specification,
-section 4, and inputs are ignored until the first accepting edge given
-there. All 16 instances should be released at the same edge, so that
-their first valid outputs coincide. A reset in mid-traffic loses the
-samples in flight and any packet that has not completed.
-
-10 Configuration lane
-=====================
+9 Configuration lane
+====================
 
 ``cfg_in`` can be driven to all 16 instances in parallel, because each
 instance decodes only the packets that carry its own instance number.
@@ -149,19 +229,64 @@ Response lengths and timing are given in the interface specification,
 section 5.2. An instance drops and counts a read that reaches it during
 its own response, but nothing detects two instances responding at once.
 
-11 Instance number
+10 Instance number
 ==================
 
 ``cfg_instance_id`` must be tied by the chip to a different value from 0
-to 15 at each instance, with tie cells. It is timed as an ordinary input,
-so no timing exception is needed. The value can be checked by reading
-IDENT, whose bits 3:0 return it. It must not change while the macro is out
-of reset.
+to 15 at each instance, with tie cells. Its four pins are in west slots 50
+to 53. It is timed as an ordinary input, so no timing exception is needed.
+The value can be checked by reading IDENT, whose bits 3:0 return it. It
+must not change while the macro is out of reset.
 
-12 Scan
+11 Scan
 =======
 
-Each instance has 16 scan chains between ``scan_in`` and ``scan_out``.
-``scan_en`` must be held at 0 in functional operation. Shift runs at
-100 MHz on ``clk``. Every flop of a chain inverts, as described in the
-specification, section 4.3.
+Each instance has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``.
+The chains are stitched after placement, in placement order, and hold
+no SRAM. In run 5 the 13,220 scan flops made
+chains of 827 flops (0 to 3) and 826 flops (4 to 15). The test enable of every
+clock gate is driven by ``scan_en``, so gated flops shift as well. Shift
+runs at 100 MHz on ``clk`` with ``scan_en`` at 1, and ``scan_en`` must be
+held at 0 in functional operation.
+
+Every scan flop is an SDFH, which has only a QN output, so every stage of
+a chain inverts. Timing repair can also put buffers and inverters between
+two links. A chain with an odd number of inversions returns its input
+inverted, and the pattern tool must take the parity of each chain from
+the hand-off netlist. The scan shift simulation traces every chain of the
+final netlist and shifts a pattern through it with the traced length and
+parity (Martingale-CFR verification plan, section 7.2). The README gives
+the lengths and parities of the release run.
+
+12 Typical-only SRAM views
+==========================
+
+The fakeram7 Liberty views are typical only. Every SRAM timing arc at SS
+and FF is therefore an estimate, and the constraints of both modes derate
+the SRAM arcs by 10% instead of the 5% of the cells. No port path passes
+through an SRAM, so the port arcs of the Liberty views do not rest on
+these estimates. The macro's internal timing does.
+
+The SRAM power is taken as the Liberty power of each SRAM plus 2 mW per
+fakeram7_64x28 and 5 mW per fakeram7_128x64. The macro's power and its
+IR drop are therefore estimates as well.
+
+13 Figures for the chip
+=======================
+
+The limits that concern the chip are listed below. The README gives the
+measured figure of each for the release run.
+
+.. table:: Limits for the chip
+
+   ==============================================  ========================
+   Item                                            Limit
+   ==============================================  ========================
+   Clock insertion delay at SS                     350 ps
+   Clock skew at SS                                80 ps
+   Latency, every branch and instance              53 clocks, fixed
+   Static IR drop, each of VDD and VSS             2% of the supply
+   Liberty against flat port slack                 10 ps at SS, TT and FF
+   ==============================================  ========================
+
+The latency is the ``latency_clocks`` figure of the testbench.

@@ -22,12 +22,12 @@ the depth of the peak. A peak that finds no free engine is left to a hard
 clip at the threshold, which keeps the phase of the sample and is counted.
 Meters, histograms and an adaptive threshold complete the branch.
 
-The macro contains about 52,000 standard cells and eight SRAM macros of
-the ASAP7 platform. There are six fakeram7_64x28 window memories (three
-engines per branch) and two fakeram7_128x64 histogram memories (one per
-branch). The number of engines per branch is the parameter ``ENGINES`` in
-``cfr_pkg``. It may be 2 to 4 and is 3 unless section 7.2 decides
-otherwise.
+The macro contains 98,031 standard cells after synthesis, against a
+planned 52,000, and eight SRAM macros of the ASAP7 platform. There are six
+fakeram7_64x28 window memories (three engines per branch) and two
+fakeram7_128x64 histogram memories (one per branch). The number of
+engines per branch is the parameter ``ENGINES`` in ``cfr_pkg``. It may be
+2 to 4 and is 3, as section 7.2 derives.
 
 The macro is not partitioned. Its cells route flat in one run of the
 flow, and a flat design gives both branches one latency by construction.
@@ -358,7 +358,7 @@ no partial reset.
 4.3 Scan
 --------
 
-The macro has full scan in 16 chains of about 660 flops each. Flops are
+The macro has full scan in 16 chains of 826 or 827 flops each. Flops are
 replaced by scan flops after synthesis and the chains are stitched in
 placement order by a script on the placed database. The ASAP7 scan flop
 has only a QN output, so every stage of a chain inverts. A bit shifted
@@ -375,9 +375,9 @@ The outline follows from the cell area of the first synthesis. The area of
 standard cells and SRAMs divided by the core area is 54%, and the core is
 1.4 times as wide as it is tall. The outline below comes from the
 synthesis of run 3 (commit 29237db) and is fixed at RTL freeze (section
-5.7). The floorplan script still derives it from the synthesized cell
-area, and the floorplan check fails when the die differs from the frozen
-189.972 × 135.0 µm.
+5.7). Since then the floorplan script sets the core (3,478 sites by 492
+rows) and the die as numbers and no longer follows the netlist, and the
+floorplan check fails on any other core or die.
 
 .. table:: Outline
 
@@ -434,14 +434,14 @@ The placement for ``ENGINES`` = 3 is given in the table below.
 
 .. table:: SRAM placement
 
-   ================  =========  =========  ===============  ============
-   SRAM              Branch 0   Branch 1   x range (µm)     Pins face
-   ================  =========  =========  ===============  ============
-   Engine 0 window   R0         MX         61.73 to 76.36   west
-   Engine 1 window   MY         R180       76.36 to 90.99   east, gap
-   Engine 2 window   R0         MX         98.98 to 113.61  west, gap
-   Histogram         R0         MX         154.17 to 170.89 west
-   ================  =========  =========  ===============  ============
+   ================  =========  =========  ================  ============
+   SRAM              Branch 0   Branch 1   x range (µm)      Pins face
+   ================  =========  =========  ================  ============
+   Engine 0 window   R0         MX         61.73 to 76.36    west
+   Engine 1 window   MY         R180       76.36 to 90.99    east, gap
+   Engine 2 window   R0         MX         98.98 to 113.61   west, gap
+   Histogram         R0         MX         154.17 to 170.89  west
+   ================  =========  =========  ================  ============
 
 The three window SRAMs span 51.9 µm, more than the middle third of
 62.6 µm can hold with the gap at its exact centre and the two engines
@@ -485,36 +485,72 @@ of every halo.
 5.5 Power grid
 --------------
 
-The grid is listed by layer below. M8 and M9 belong to the chip and are not
-used by the macro.
+The grid is sized for the workload power that the sign-off counts at TT
+(0.7 V): 108 mW in run 5, of which the eight SRAMs take about 50 mW
+(their Liberty power at the workload's clock plus 2 mW for each
+fakeram7_64x28 and 5 mW for each fakeram7_128x64). A window SRAM then
+draws about 8 mA on each rail, through M4 supply rails of 0.096 µm, and
+all six sit in the rows along the north and south core edges. The grid is
+listed by layer below. M8 and M9 belong to the chip and are not used by
+the macro.
 
 .. table:: Power grid
 
-   ======  ==========  ===========================================  ==========
-   Layer   Direction   Use                                          Pitch
-   ======  ==========  ===========================================  ==========
-   M1, M2  horizontal  followpins along the rows                    0.54 µm
-   M5      vertical    core straps, VDD and VSS pair                5.4 µm
-   M6      horizontal  core straps, VDD and VSS pair                5.4 µm
-   M7      vertical    macro supply pins, one VDD and one VSS       9.6 µm   
-   ======  ==========  ===========================================  ==========
+   ======  ==========  ================================================  ==========
+   Layer   Direction   Use                                               Pitch
+   ======  ==========  ================================================  ==========
+   M1, M2  horizontal  followpins along the rows                         0.54 µm
+   M5      vertical    core straps, VDD and VSS pair                     5.4 µm
+   M6      horizontal  core straps, VDD and VSS pair                     5.4 µm
+   M5      vertical    over each SRAM, crossing its M4 supply rails      0.6 µm
+   M6      horizontal  pairs over each window SRAM                       0.768 µm
+   M6      horizontal  pairs over each histogram SRAM                    1.536 µm
+   M7      vertical    macro supply pins, a group of four straps a net   9.6 µm
+   ======  ==========  ================================================  ==========
 
 The chip reserves one third of the M7 tracks across the macro for array
 wiring. The macro divides its width into periods of 150 M7 tracks (9.6 µm
 at the 0.064 µm pitch), counted from the west edge of the die, and leaves
 the first 50 tracks (3.2 µm) of every period free of every shape, signal or
-supply. VDD is centred on track 75 and VSS on track 125 of each period,
-with straps 0.544 µm wide. With the partial period at the east end, 33.7%
-of the width stays free. The reserved bands carry a routing blockage during
-the flow and are free of obstruction in the LEF. The macro routes signals
-on M1 to M7. M5 straps at a pitch of 1.2 µm cross the M4 supply rails of
-every SRAM and reach the M6 straps.
+supply. With the partial period at the east end, 33.7% of the width stays
+free. The width table of M7 ends at 0.544 µm, so each net is a group of
+four straps of that width, centred on track 75 (VDD) and track 125 (VSS)
+of each period, at tracks 75 ± 6 and 75 ± 19 and at 125 ± 6 and
+125 ± 19. Spread over 38 tracks, a group overlaps both window SRAMs where
+it falls on their shared edge. The reserved bands carry a routing
+blockage during the flow and are free of obstruction in the LEF. The macro
+routes signals on M1 to M7. The SRAM grids have no halo, because a halo
+stops the straps of each of two abutting SRAMs short of the other, and
+then neither reaches the M7 straps over their shared edge.
 
 The static IR drop is limited to 2% of the supply per rail, which is
-12.6 mV at 0.63 V. The analysis feeds each rail only at the points where
+14.0 mV at 0.7 V. The analysis feeds each rail only at the points where
 the chip's M8 straps, taken at a pitch of 10 µm per net, cross the M7
-pins, and counts 2 mW per fakeram7_64x28 and 5 mW per fakeram7_128x64. The
-integration notes state the assumed M8 pitch for the chip.
+pins (VDD at y = 5 + 10 q µm, VSS at y = 10 + 10 q µm). The integration
+notes state the assumed M8 pitch for the chip. The limit is shared along
+the two worst paths as in the table below. Each row of window SRAMs lies
+3 to 9 µm from the nearest crossing of one of its rails, so that rail's
+current runs that far down the M7 group first.
+
+.. table:: Drop budget per rail
+
+   ================================================  ==========  ==================
+   Part                                              Budget      At placement ¹
+   ================================================  ==========  ==================
+   SRAM: M7 group from the M8 crossing to the row    6.0 mV      5.7 mV
+   SRAM: M6 pairs, M5 straps, vias, M4 rails         7.0 mV      6.1 mV
+   Cells: M7, M6 and M5 straps, vias, M2 and M1      14.0 mV     8.4 mV ²
+   ================================================  ==========  ==================
+
+¹ OpenROAD's static analysis (``flow/ir_place.tcl``) on the legalized
+global placement of the first run 6 attempt, at 108 mW with a uniform activity,
+each SRAM at its Liberty power plus its adder, worst of VDD and VSS. The
+SRAM feed was read with extra sources on the M7 straps over the south
+window SRAMs. On the same placement the grid of run 5 reads 7.56% (VDD)
+and 4.90% (VSS), where the sign-off read 4.69% and 3.01% on its routed
+layout, so the analysis at placement reads higher than the sign-off.
+² A clock gate of the threshold unit, which drives its whole gated clock
+before the tree is built.
 
 5.6 Clock tree
 --------------
@@ -613,69 +649,65 @@ the stage is left unused rather than filled with logic.
 7 Size
 ======
 
-7.1 Estimate
-------------
+7.1 Cells per unit
+------------------
 
-The cell count of one branch is estimated in the table below.
+The macro contains 98,031 standard cells and eight SRAMs after synthesis,
+against a planned size of about 52,000 cells and eight SRAMs. The counts
+below come from the synthesis of run 6 on the current flow, which reads
+the RTL frozen at commit 29237db and gives the same netlist size as
+run 3. Each unit is counted over its own module and every module below
+it, in both branches. The plan estimated one branch, so its branch
+figures are doubled here. Its estimates leave buffers out, so buffers and
+inverters are counted apart. Most of the inverters follow the QN output
+of a flop, because the ASAP7 flop has no Q.
 
-.. table:: Cell estimate per branch
+.. table:: Synthesized cells per unit, both branches
 
-   ===============================================  ========
-   Unit                                             Cells
-   ===============================================  ========
-   Input registers and power                        1,700
-   Peak detector and reciprocal square root         6,000
-   Window engines, 3 × 2,400                        7,200
-   Gain combiner                                    3,000
-   Delay lines (flops)                              2,300
-   Meters                                           1,800
-   Histogram                                        5,000
-   Total per branch                                 27,000
-   ===============================================  ========
+   ==========================================  ========  ===========  ==========  ========
+   Unit                                        Plan      Synthesized  Buffers,    Logic,
+                                                                      inverters   flops
+   ==========================================  ========  ===========  ==========  ========
+   Input registers, interval count and power   3,400     7,854        1,418       6,436
+   Peak detector and reciprocal square root    12,000    16,171       2,517       13,654
+   Window engines and engine allocation        14,400    11,723       1,657       10,066
+   Gain combiner                               6,000     9,812        1,585       8,227
+   Delay lines                                 4,600 ¹   9,804        4,780       5,024
+   Meters and post-limit power                 3,600     9,056        1,322       7,734
+   Histogram                                   10,000    26,200       3,660       22,540
+   Configuration, threshold and reset tree ²   2,500     7,411        1,627       5,784
+   Total                                       56,500    98,031       18,566      79,465
+   ==========================================  ========  ===========  ==========  ========
 
-Two branches and about 2,500 cells common to both give about 56,500 cells,
-of which about 10,500 are flops. These figures are estimates until the
-first synthesis count below is recorded.
+¹ Flops only. The delay lines hold 4,640 flops, and each drives an
+inverter. ² Shared by both branches, with the 17 port buffers and tie
+cell of the top level.
+
+The macro holds 13,453 flops against the planned 10,500. The histograms
+take the largest excess. The low and pending counts of their bins hold
+2,560 of their 3,626 flops, and each count has its own increment and
+enable logic, since the ASAP7 flop has no enable. Each branch forms the
+post-limit power in a second power unit of 2,862 cells, which is counted
+with the meters. The engines come in below their estimate.
 
 7.2 Engine count
 ----------------
 
-``ENGINES`` is set at the first synthesis to come nearest the planned size
-of about 52,000 cells and exactly eight SRAMs. Only ``ENGINES`` = 3 gives
-eight SRAMs, so 3 is kept unless its logic-cell count is more than one
-engine step (4,800 cells, two branches of 2,400) away from 52,000. The
-count excludes buffers, because the engine step of 2,400 cells is counted
-without them. A count above 56,800 selects 2 and a count below 47,200
-selects 4.
+``ENGINES`` is chosen so that the macro comes nearest the planned size as
+a whole, that is about 52,000 cells together with exactly eight SRAMs.
+Only ``ENGINES`` = 3 gives eight SRAMs. One window engine, with its clock
+gate, takes about 1,830 cells (1,590 without buffers and inverters).
+``ENGINES`` = 2 would therefore give about 94,400 cells and six SRAMs.
+Without buffers and inverters that is about 76,300 cells, still 24,300
+above 52,000. ``ENGINES`` = 4 would give about 101,700 cells and ten
+SRAMs. No engine count brings the cells near 52,000, so the SRAM count
+decides and 3 is kept.
 
-The first synthesis count and the resulting choice are recorded below.
-The count comes from the first synthesis of the full RTL of commit
-e4ff4eb with the flow of commit ee6d691 (run 1 of the run table in
-runs/).
-
-.. table:: Engine count at the first synthesis
-
-   ==========================================================  ============
-   Item                                                        Value
-   ==========================================================  ============
-   Cells at ``ENGINES`` = 3, all                               98,321
-   Logic cells at ``ENGINES`` = 3, buffers excluded            80,768
-   Flops                                                       13,220
-   Logic cells of one window engine, buffers excluded          about 1,450
-   ``ENGINES`` chosen                                          3
-   ==========================================================  ============
-
-The count lies 28,800 cells above the planned 52,000, so the rule above
-selects 2. ``ENGINES`` = 3 is kept all the same, because the excess does
-not come from the engines. One engine maps to about 1,450 logic cells,
-below the 2,400 of the estimate, and removing one engine per branch would
-save about 2,900 cells and two of the eight SRAMs while leaving the count
-near 78,000. The excess lies in the histogram (about 11,300 logic cells
-per branch against 5,000, most of it the 1,024 low counters and their
-enable multiplexers, since the ASAP7 flops have no enable), in the squares
-of the two power units per branch, and in the gain combiner. A smaller
-engine count would cut function without bringing the design near its
-planned size, so the deviation is recorded instead.
+The plan kept 3 while the count without buffers and inverters stayed
+within one engine step (4,800 cells) of 52,000. The count of 79,465 lies far outside
+that band at every engine count, so the band cannot decide between them.
+The choice was made at the first synthesis (run 1, 98,321 cells) and
+holds for the frozen RTL.
 
 8 Verification
 ==============
