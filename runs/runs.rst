@@ -25,12 +25,20 @@ identical DEF.
    4      d4a31d0  clock tree  +4.6       0           +4.9       n/a       n/a    n/a        n/a
    5      56123ed  global rt.  +2.3       0           +5.0       0         n/a    n/a        15,387 ³
    5      2dab3d2  sign-off    −19.0      −0.106      −1.3       0         0      105,093    14,046.4
+   6a     d79c982  global rt.  +18.0      0           +4.2       0         n/a    107,412    15,686 ³
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
 as OpenROAD reports it (cells and SRAMs), 62% of the core. The sign-off row
 of run 5 reads extracted parasitics, with hold at FF.
 
+Run 6a rebuilt the macro from synthesis with the repair margins of
+section 5.5 and the first new power grid, and was stopped before detailed
+routing when the analysis at placement found that grid worse than run 5's
+on VSS. It ran from the working tree of d79c982 with the flow changes that
+4fcae4c then committed, except the grid. Its setup and hold are read after
+repair at global route, with margins of 20 ps and 10 ps.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
-``run3_placed_timing.rst``, ``run4_clock_tree.rst`` and
-``run5_route_signoff.rst``.
+``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
+``run5_route_signoff.rst`` and ``run6_power_grid.rst``.
