@@ -24,7 +24,7 @@ TIME         := /usr/bin/time -f "%e s, %M kB"
 FLOW_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON       := flow/settings.tcl flow/setup.tcl constraints/cfr_func.sdc
 
-.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts groute route fill gds report clean FORCE
+.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts groute route eco fill gds report clean FORCE
 all: check
 
 # ==================================================================
@@ -153,9 +153,15 @@ $(BUILD)/5_3_route.odb: $(STAMPS)/droute
 	$(call stage,droute,flow/droute.tcl)
 route: $(BUILD)/5_3_route.odb
 
-$(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_3_route.odb))
+# Repair on extracted parasitics, then incremental route and fill
+$(eval $(call stamp,eco,flow/eco.tcl $(COMMON),$(BUILD)/5_3_route.odb))
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco
+	$(call stage,eco,flow/eco.tcl)
+eco: $(BUILD)/5_4_eco.odb
+
+$(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_4_eco.odb))
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call stage,final,flow/final.tcl)
+	$(call stage,final,flow/final.tcl,CFR_FINAL_INPUT=5_4_eco)
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 fill: $(BUILD)/6_final.odb
 
@@ -173,15 +179,17 @@ $(BUILD)/reports/clock.rpt: $(STAMPS)/report
 	$(call stage,report,flow/report.tcl)
 report: $(BUILD)/reports/clock.rpt
 
-# Hand-off views: abstract LEF, netlist, pin order and one Liberty
-# view per corner, each corner in a session of its own
+# Hand-off views in build/flow/views: abstract LEF, netlist, pin
+# order and SDC, then Liberty and SPEF of each corner in a session
+# of its own
 VIEWS        := abstract ss tt ff
 .PHONY: views
 views: $(BUILD)/reports/clock.rpt
 	@mkdir -p $(LOGS)
 	for view in $(VIEWS); do \
-	  $(FLOW_ENV) CFR_VIEW=$$view $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
-	    || { tail -n 20 $(LOGS)/views_$$view.log; exit 1; }; \
+	  $(FLOW_ENV) CFR_VIEW=$$view $(TIME) -o $(LOGS)/views_$$view.time $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/views_$$view.log 2>&1 || { tail -n 20 $(LOGS)/views_$$view.log; exit 1; }; \
+	  echo "views $$view: $$(cat $(LOGS)/views_$$view.time)"; \
 	done
 	@ls $(BUILD)/views
 
@@ -225,7 +233,7 @@ ci:
 
 # The whole sign-off and the project's own checks on the final
 # database. It goes on past a failed check and fails at the end.
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt views
 	PLATFORM_DIR=$(PLATFORM_DIR) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
 
 # ==================================================================

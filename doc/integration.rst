@@ -58,18 +58,23 @@ driving cell into every arc of that port, the clock port's as well. The
 chip's own drivers take their place when the view is used.
 
 The chip reads one view per corner. The views model functional mode, with
-``scan_en`` held at 0, so the paths of ``scan_en`` and ``scan_in`` are not
-in them. Shift mode is timed on the netlist with the SPEF and the shift
-constraints. Each port arc contains the macro's own clock path from the
-``clk`` pin.
+``scan_en`` held at 0, so ``scan_en`` has no arc. ``scan_in`` keeps its
+setup and hold arcs into the first flop of each chain. Shift mode is timed
+on the netlist with the SPEF and the shift constraints. Each port arc
+contains the macro's own clock path from the ``clk`` pin.
 
 The model check compares every view with the flat routed netlist and its
 SPEF at the same corner, each in a session of its own. Both read the
 functional constraints. The flat side counts the port budgets from the
-clock arrival at the reference register of the constraints, and the
-model's clock pin is set ahead by that arrival, so that both sides time
-from the same edge. The setup and hold slack of the view must agree with
-the flat netlist within 10 ps at every port, at SS, TT and FF. The README
+clock arrival at the reference register of the constraints. The views
+session writes that register's early and late arrival beside each view,
+and the model's clock pin is set ahead by the late arrival for setup and
+the early one for hold, so that both sides time from the same edge. The setup and hold slack of the view must agree with
+the flat netlist within 10 ps at every port, at SS, TT and FF. OpenROAD's
+model writer leaves the timing derates of the constraints out of its
+check arcs and gives each output one clock-to-output table from the late
+analysis, so its views read slack optimistic at most input ports and for
+output hold. The README
 gives the result of the check for the release run.
 
 3 Placement and pins

@@ -44,6 +44,7 @@ check floorplan   $python flow/check_floorplan.py --settings flow/settings.tcl -
                     --floorplan "$build/flow/2_floorplan.def" --placed "$build/flow/6_final.def"
 check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
 check latency     $python flow/bench_latency.py "$out/report.json"
+check liberty_models $python flow/check_models.py --views "$build/flow/views" --spef "$build/flow/6_final.spef" --out "$build/models"
 
 echo "summary in $summary"
 exit $failed

@@ -64,6 +64,9 @@ in use.
 
 ¹ A diagnosis only, since the width table does not allow it.
 
+On the placement of run 6 itself, after repair (``4_place``), the
+committed grid reads 1.68% on VDD and 1.69% on VSS.
+
 The same analysis reads the run 5 grid 1.6 times higher on VDD than the
 sign-off did on the routed layout, so it serves to compare grids, and the
 sign-off of the routed macro gives the figure.
