@@ -552,7 +552,8 @@ values.
 ==========
 
 ``make signoff`` rebuilds the macro to GDS from the committed files, each
-stage only when the content of its inputs has changed, and then runs
+stage only when the content of its inputs has changed, the ECO stage on
+the routed database included, writes the hand-off views and then runs
 ``flow/signoff.sh``. That script runs ``signoff run signoff/cfr.toml``
 (modes func and shift, corners SS, TT and FF, extracted parasitics) and
 the project's own checks below, goes on past a failed check and fails at
@@ -562,18 +563,21 @@ and ``build/signoff/own/``.
 
 .. table:: Own checks of make signoff
 
-   ============  ===================================================  ==========================
-   Check         What it holds                                        Limit
-   ============  ===================================================  ==========================
-   scan_sim      shift through all 16 chains of the final netlist     every flop seen, no break
-   reset_sim     four-state reset simulation of section 7.1           no unknown, reset values
-   size          SLVT share of the final cells                        at most 25%
-   floorplan     outline, utilization, aspect, pins, SRAMs, chains,   as in the floorplan check
-                 free M7 bands, on the final DEF
-   clock_tree    insertion delay and skew at SS over every register   350 ps and 80 ps
-                 and SRAM clock pin, extracted parasitics
-   latency       bench latency, every run and branch                  one value, at most 60
-   ============  ===================================================  ==========================
+   ==============  ===================================================  ==========================
+   Check           What it holds                                        Limit
+   ==============  ===================================================  ==========================
+   scan_sim        shift through all 16 chains of the final netlist     every flop seen, no break
+   reset_sim       four-state reset simulation of section 7.1           no unknown, reset values
+   size            SLVT share of the final cells                        at most 25%
+   floorplan       outline, utilization, aspect, pins, SRAMs, chains,   as in the floorplan check
+                   free M7 bands, on the final DEF
+   clock_tree      insertion delay and skew at SS over every register   350 ps and 80 ps
+                   and SRAM clock pin, extracted parasitics
+   latency         bench latency, every run and branch                  one value, at most 60
+   liberty_models  setup and hold slack of each Liberty view against    10 ps at every port
+                   the flat routed netlist and its SPEF, every port,
+                   SS, TT and FF, mode func
+   ==============  ===================================================  ==========================
 
 The clock report takes the late arrival of the rising edge at each sink,
 derates included, as its insertion delay, and the spread of those
@@ -583,6 +587,11 @@ the bench figures of the sign-off report and was seen to fail on a report
 with a latency of 61 clocks. The floorplan check was seen to fail on a DEF
 whose die was widened to 760 µm.
 
-The level is flat, so no timing across a hierarchy is needed. The Liberty
-views of the macro are written by ``make views`` and are not yet compared
-with the extracted port slack (see ``signoff/pending``).
+The model check was seen to fail on a copy of the TT view with 20 ps added
+to one clock-to-output arc (the port read 22 ps apart on setup and 26 ps
+on hold). It also fails on the views as OpenROAD writes them, because the
+model writer leaves the timing derates out of its check arcs and gives
+each output one clock-to-output table from the late analysis. The miss
+stands in ``signoff/pending`` with the figures of the last run.
+
+The level is flat, so no timing across a hierarchy is needed.
