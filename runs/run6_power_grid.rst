@@ -65,7 +65,24 @@ in use.
 ¹ A diagnosis only, since the width table does not allow it.
 
 On the placement of run 6 itself, after repair (``4_place``), the
-committed grid reads 1.68% on VDD and 1.69% on VSS.
+committed grid reads 1.68% on VDD and 1.69% on VSS. The map below
+(``flow/ir_map.py``) shows VDD on the left and VSS on the right, each
+pin coloured from 0 to the 14.0 mV limit, the SRAM pins as squares. The
+window SRAMs whose rail is fed 3 to 9 µm away remain the worst, and the
+next is the clock gate of the threshold unit, before the tree.
+
+.. image:: run6_ir_place.png
+
+::
+
+   VDD: worst 11.77 mV (1.68%) over 102822 pins
+      11.77 mV    69.041  131.040  u_branch0/gen_engine\[0\].u_engine/u_ram/u_macro
+      11.56 mV   106.297  131.040  u_branch0/gen_engine\[2\].u_engine/u_ram/u_macro
+       8.45 mV    80.028   55.350  u_threshold/u_unit_gate/u_icg
+   VSS: worst 11.81 mV (1.69%) over 102822 pins
+      11.81 mV    69.041    4.344  u_branch1/gen_engine\[0\].u_engine/u_ram/u_macro
+      11.79 mV   106.297    4.344  u_branch1/gen_engine\[2\].u_engine/u_ram/u_macro
+      10.00 mV    80.028   55.620  u_threshold/u_unit_gate/u_icg
 
 The same analysis reads the run 5 grid 1.6 times higher on VDD than the
 sign-off did on the routed layout, so it serves to compare grids, and the
