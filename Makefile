@@ -203,7 +203,7 @@ FORCE:
 # ==================================================================
 
 SIGNOFF      := signoff run signoff/cfr.toml
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 8
 
 .PHONY: cases model-test bench function early ci signoff
 
@@ -233,8 +233,9 @@ ci:
 
 # The whole sign-off and the project's own checks on the final
 # database. It goes on past a failed check and fails at the end.
+# make signoff RECORD=1 also renews runs/signoff.csv.
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt views
-	PLATFORM_DIR=$(PLATFORM_DIR) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
 
 # ==================================================================
 # Reset and scan simulations

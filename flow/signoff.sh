@@ -32,7 +32,10 @@ check() {
 
 # Sign-off command, modes func and shift, corners SS, TT and FF
 # Only SIGNOFF PASS, the last line of its output, passes
-check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out; true"
+# A run with SIGNOFF_RECORD=1 renews runs/signoff.csv, which is then
+# committed with the figures that it holds
+record=${SIGNOFF_RECORD:+--record}
+check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record; true"
 tail -n 1 "$logs/signoff.log" | grep -qx 'SIGNOFF PASS' || { sed -i '$ s/PASS$/FAIL/' "$summary"; failed=1; }
 
 # Own checks
