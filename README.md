@@ -15,19 +15,23 @@ Per-branch meters, a 128-bin power histogram in a 128 × 64 SRAM and a
 packet-based configuration lane complete the macro. The chip arrays 16
 instances in a column.
 
-![Routed layout](runs/run5_routed.png)
+![Placed cells by unit](runs/run6_units.png)
 
-The picture shows the routed macro of run 5 (cell outlines, wires on M3
-to M6, SRAM and pin shapes on M4, M7 supply pins): branch 0 in the north
-half, branch 1 in the south half, window SRAMs at the centre of the north
-and south edges and histogram SRAMs in the east third.
+The picture shows the placed cells of run 6 coloured by unit, branch 0 in
+the north half and branch 1 in the south half in lighter shades, the
+window SRAMs at the centre of the north and south edges and the histogram
+SRAMs in the east third (`flow/layout_picture.py`).
 
 **Status: not signed off.** RTL is frozen at commit 29237db with the die
 at 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, set by the
 synthesis of run 3 at 54% starting utilization and an aspect ratio of
-1.414 (specification, section 5.7). The flow runs from the RTL to GDS and
-`make signoff` runs the whole sign-off, whose misses stand in
-`signoff/pending`.
+1.414 (specification, section 5.7). The flow runs from the RTL to GDS,
+with a scripted ECO stage on the routed database, and `make signoff`
+writes the hand-off views and runs the whole sign-off, whose misses stand
+in `signoff/pending`. Run 6 rebuilds the macro from synthesis with the
+power grid of the specification, section 5.5, and the ECO stage. Until
+its sign-off is recorded here, the layout figures below are those of
+run 5.
 
 ## Targets and results
 
@@ -41,10 +45,10 @@ Runs are numbered as in `runs/runs.rst`.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | bench, workload run |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | bench, all 11 runs |
-| Bench runs | all pass, on RTL and netlists | 11 of 11; gate-level runs pass on both netlists | run 5, `bench`, `gatesim` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | bench, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL (commit d79c982); gate-level runs passed on both netlists of run 5 with 11 | run 5, `bench`, `gatesim` |
 | Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | run 5, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30, 20 of 20 | run 5, `mutants` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 28 of 30 (93.3%), 20 of 20 | commit d79c982, `mutants` |
 | Setup at SS, extracted | WNS ≥ 0 | −19.0 ps, 18 of 27,281 endpoints, TNS −106 ps (open) | run 5, `slack` |
 | Hold at FF, extracted | ≥ 0 | −1.3 ps, 4 scan inputs (open) | run 5, `slack` |
 | Slew at SS | ≤ 320 ps | 54 pins over, worst 354 ps (open) | run 5, `electrical` |
@@ -54,7 +58,7 @@ Runs are numbered as in `runs/runs.rst`.
 | Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 3 |
 | Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 3 |
 | Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 242 µm | run 5 |
-| Static IR drop | ≤ 2% per rail | VDD 4.69%, VSS 3.01% (32.9 and 21.1 mV at TT, 108 mW), worst at the window SRAMs on the north and south edges (open) | IR rerun on run 5 |
+| Static IR drop | ≤ 2% per rail | run 5 grid: VDD 4.69%, VSS 3.01% (sign-off, open); run 6 grid at placement: VDD 1.68%, VSS 1.69% (OpenROAD, `flow/ir_place.tcl`) | IR rerun on run 5; run 6 placement |
 | Power, workload run | reported | 108.1 mW at TT (49.5 mW of it in the SRAMs) | run 5, `power` |
 | Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 105,093 routed, 8 SRAMs | run 3, run 5 |
 | Liberty against extracted port slack | within 10 ps at SS, TT, FF | not compared (open) | `make views` writes the views |
@@ -96,22 +100,24 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit 7a66e86 with an empty HOME passed in
-24 minutes, most of it synthesis (12 minutes) beside the mutants.
+`.ci/run` on a clean clone of commit 4fcae4c with an empty HOME passed in
+26 minutes.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration run above |
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
-| `make gds` | flow through clock tree, routing, fillers and GDS (`build/flow/6_final.gds`) |
+| `make route` | flow through clock tree, global and detailed routing |
+| `make eco` | repair on extracted parasitics of the routed database, incremental route (`flow/eco.tcl`) |
+| `make gds` | flow through the ECO stage, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
-| `make views` | hand-off views: abstract LEF, netlist, pin order, Liberty at SS, TT and FF |
+| `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty and SPEF at SS, TT and FF |
 | `make check` | floorplan and scan check of the placed design |
 | `make reset-sim` | four-state reset simulation in Icarus (3 s) |
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); about 5 hours from a clean checkout at 8 threads, 2 h 12 min of it detailed routing (run 5) |
+| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`; about 5 hours from a clean checkout, most of it detailed routing |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
