@@ -51,6 +51,9 @@ proc report_eco {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# The global-route stage reports the same netlist with its estimated
+# parasitics. Estimating here as well leaves the parasitics in a state
+# that repair refuses after the SPEF is read (EST-0104).
 extract before
 report_eco "routed, extracted"
 
