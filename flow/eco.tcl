@@ -64,9 +64,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
 }
 
+# The global router follows every swap through a database callback,
+# which crashed with the router idle, so it is started around them.
+global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "vt_swap" -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
