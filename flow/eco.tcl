@@ -66,6 +66,8 @@ foreach inst [$block getInsts] {
 
 # The global router follows every swap through a database callback,
 # which crashed with the router idle, so it is started around them.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "vt_swap" -setup_margin $eco_setup_margin -repair_tns 100
