@@ -65,14 +65,15 @@ foreach inst [$block getInsts] {
 }
 
 # The global router follows every swap through a database callback,
-# which crashed with the router idle, so it is started around them.
+# which crashed with the router idle, so it is started first. It is
+# never ended, because ending it reroutes the nets of swapped cells and
+# takes their wires off (final.tcl then found unrouted nets).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "vt_swap" -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -93,4 +94,5 @@ extract after
 report_eco "after the ECO, extracted"
 report_design_area
 
+if {![design_is_routed]} { error "the ECO left unrouted nets" }
 write_db $build/5_4_eco.odb
