@@ -154,9 +154,10 @@ $(BUILD)/5_3_route.odb: $(STAMPS)/droute
 route: $(BUILD)/5_3_route.odb
 
 # Repair on extracted parasitics, then incremental route and fill
-$(eval $(call stamp,eco,flow/eco.tcl $(COMMON),$(BUILD)/5_3_route.odb))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(COMMON),$(BUILD)/5_3_route.odb))
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco
 	$(call stage,eco,flow/eco.tcl)
+	$(call stage,eco_apply,flow/eco_apply.tcl)
 eco: $(BUILD)/5_4_eco.odb
 
 $(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_4_eco.odb))

@@ -65,9 +65,10 @@ foreach inst [$block getInsts] {
 }
 
 # The global router follows every swap through a database callback,
-# which crashed with the router idle, so it is started first. It is
-# never ended, because ending it reroutes the nets of swapped cells and
-# takes their wires off (final.tcl then found unrouted nets).
+# which crashed with the router idle, so it is started first. Repair
+# then updates the global route of each swapped cell's nets and takes
+# their wires off, so this session only finds the swaps and writes
+# them to a list. flow/eco_apply.tcl makes them on the routed database.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
@@ -75,6 +76,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "vt_swap" -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "the ECO added or removed cells"
+}
+set fh [open $eco/swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
   set before [dict get $masters_before [$inst getName]]
@@ -83,16 +88,8 @@ foreach inst [$block getInsts] {
   if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
     error "[$inst getName]: [$before getName] became [$after getName], of another size"
   }
+  puts $fh [list [$inst getName] [$before getName] [$after getName]]
   incr swapped
 }
-if {[llength [$block getInsts]] != [dict size $masters_before]} {
-  error "the ECO added or removed cells"
-}
-puts "eco: $swapped cells swapped to another threshold flavour"
-
-extract after
-report_eco "after the ECO, extracted"
-report_design_area
-
-if {![design_is_routed]} { error "the ECO left unrouted nets" }
-write_db $build/5_4_eco.odb
+close $fh
+puts "eco: $swapped cells to swap to another threshold flavour"
