@@ -11,7 +11,7 @@ grid of ``run6_power_grid.rst``, repair margins taken from the gap that
 run 5 measured, and the new ECO stage, and then ran ``make signoff
 RECORD=1``. Synthesis through detailed routing ran with the flow scripts
 of commit 4fcae4c, which no later commit changed before the ECO stage.
-The ECO stage and everything after it ran at 2d37ec3. All stages ran at 8 threads and detailed routing at 12.
+Fill, GDS, extraction, views and the sign-off ran at a04e7d5. All stages ran at 8 threads and detailed routing at 12.
 
 .. table:: Stage times of run 6
 
@@ -130,3 +130,36 @@ The sign-off below was started before attempt 6 had run, on the routed
 database without the ECO: ``5_4_eco.odb`` was a copy of ``5_3_route.odb``
 and ``make -o build/flow/5_4_eco.odb signoff RECORD=1`` left it as it
 was. Its setup figure is therefore the one before the ECO.
+
+Sign-off
+========
+
+``signoff run`` (8 jobs, 32 minutes) read SIGNOFF FAIL: 25 checks
+passed, ``slack`` was open, and ``ir`` and ``electrical`` failed only
+because their pending rows had nothing left to cover. Those rows are
+removed. The run renewed ``runs/signoff.csv``.
+
+::
+
+   OPEN  slack   setup/func/SS: -0.01749 ns, u_branch0/u_histogram/last_bin[3]$_SDFFE_PP1P_/QN to
+                 u_branch0/u_histogram/take_amount[0]$_DFFE_PP_/D; 5 of 27281 endpoints miss, by 0.03263 ns in all
+   PASS  drop/VDD  1.0429 % (at most 2), 7.3 mV at u_branch0/gen_engine[0].u_engine/u_ram/u_macro (69.041, 131.04)
+   PASS  drop/VSS  1.0317 % (at most 2), 7.22 mV at u_branch1/gen_engine[0].u_engine/u_ram/u_macro (69.041, 4.344)
+   PASS  slew/func/SS  0 pins over; worst u_branch0/u_histogram/_23347_/A1 0.3024 ns (at most 0.32)
+
+.. table:: Run 5 against run 6, sign-off figures
+
+   ================================  ===================  ===================
+   Figure                            Run 5                Run 6
+   ================================  ===================  ===================
+   Setup at SS, func                 −19.0 ps, 18 ends    −17.5 ps, 5 ends
+   Hold, worst corner                −1.3 ps (FF)         +1.4 ps (FF)
+   Slew misses at 320 ps             54, worst 354 ps     0, worst 302 ps
+   Static drop VDD, VSS              4.69%, 3.01%         1.04%, 1.03%
+   Clock mean arrival, skew          240.6 ps, 46.5 ps    240.1 ps, 48.2 ps
+   Power at TT, workload             108.1 mW             108.3 mW
+   Wire length                       n/a                  480,024 µm
+   ================================  ===================  ===================
+
+The flow's own report read an insertion delay of 291.7 ps and a skew of
+59.2 ps at SS with extracted parasitics, against 350 ps and 80 ps.

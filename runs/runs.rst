@@ -26,6 +26,8 @@ identical DEF.
    5      56123ed  global rt.  +2.3       0           +5.0       0         n/a    n/a        15,387 ³
    5      2dab3d2  sign-off    −19.0      −0.106      −1.3       0         0      105,093    14,046.4
    6a     d79c982  global rt.  +18.0      0           +4.2       0         n/a    107,412    15,686 ³
+   6      4fcae4c  global rt.  +19.0      0           +10.0      0         n/a    n/a        15,650 ³
+   6      a04e7d5  sign-off    −17.5      −0.033      +1.4       0         0      n/a        14,309
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -41,4 +43,6 @@ repair at global route, with margins of 20 ps and 10 ps.
 
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
-``run5_route_signoff.rst`` and ``run6_power_grid.rst``.
+``run5_route_signoff.rst``, ``run6_power_grid.rst`` and
+``run6_route_signoff.rst``. The sign-off row of run 6 is the routed
+database without the ECO stage.

@@ -28,58 +28,61 @@ synthesis of run 3 at 54% starting utilization and an aspect ratio of
 1.414 (specification, section 5.7). The flow runs from the RTL to GDS,
 with a scripted ECO stage on the routed database, and `make signoff`
 writes the hand-off views and runs the whole sign-off, whose misses stand
-in `signoff/pending`. Run 6 rebuilds the macro from synthesis with the
-power grid of the specification, section 5.5, and the ECO stage. Until
-its sign-off is recorded here, the layout figures below are those of
-run 5.
+in `signoff/pending`. The figures below come from run 6 and its sign-off
+at commit a04e7d5.
 
 ## Targets and results
 
-The layout and sign-off figures come from run 5: a clean clone built the
-flow from the RTL to GDS and ran `make signoff` (commit 2dab3d2, the flow
-scripts of 56123ed, the RTL of 29237db), see `runs/run5_route_signoff.rst`.
-The IR figure comes from a rerun of the power and IR checks on the same
-database with the feed points corrected (commit listed in the run record).
-Runs are numbered as in `runs/runs.rst`.
+The layout and sign-off figures come from run 6, which rebuilt the macro
+from synthesis in an empty build folder with the flow scripts of commit
+4fcae4c (the RTL of 29237db) and ran `make signoff RECORD=1` at commit
+a04e7d5 on the routed database without the ECO stage (see
+`runs/run6_route_signoff.rst`). The ECO stage that works, threshold swaps
+in two sessions, was tried on the same routed database after the sign-off
+had started and read setup −17.5 ps before and +7.4 ps after on the
+extracted macro, with 15 cells swapped. It has not been signed off. Runs
+are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | bench, workload run |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | bench, all 12 runs |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL (commit d79c982); gate-level runs passed on both netlists of run 5 with 11 | run 5, `bench`, `gatesim` |
-| Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | run 5, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 28 of 30 (93.3%), 20 of 20 | commit d79c982, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | −19.0 ps, 18 of 27,281 endpoints, TNS −106 ps (open) | run 5, `slack` |
-| Hold at FF, extracted | ≥ 0 | −1.3 ps, 4 scan inputs (open) | run 5, `slack` |
-| Slew at SS | ≤ 320 ps | 54 pins over, worst 354 ps (open) | run 5, `electrical` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 290.3 ps, 54.0 ps (own report); signoff: mean arrival 240.6 ps, skew 46.5 ps | run 5, `make report` |
-| SLVT share | ≤ 25% of cells | 6.7% of 105,093 routed cells (3.0% RVT, 90.3% LVT) | run 5, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (61.7% routed, with the clock tree and repair) | run 3, run 5 |
-| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 3 |
-| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 3 |
-| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 242 µm | run 5 |
-| Static IR drop | ≤ 2% per rail | run 5 grid: VDD 4.69%, VSS 3.01% (sign-off, open); run 6 grid at placement: VDD 1.68%, VSS 1.69% (OpenROAD, `flow/ir_place.tcl`) | IR rerun on run 5; run 6 placement |
-| Power, workload run | reported | 108.1 mW at TT (49.5 mW of it in the SRAMs) | run 5, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers), 105,093 routed, 8 SRAMs | run 3, run 5 |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | not compared (open) | `make views` writes the views |
+| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 6, `bench` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 6, `bench`, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 6, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | run 6, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 28 of 30 (93.3%, 2 more equivalent), 20 of 20 | run 6, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | −17.5 ps, 5 of 27,281 endpoints, TNS −32.6 ps, without the ECO (open); +7.4 ps after the ECO of threshold swaps, OpenROAD on the extracted macro, not signed off | run 6, `slack` |
+| Hold, extracted | ≥ 0 | +1.4 ps at FF, +10.6 ps at TT, +20.6 ps at SS | run 6, `slack` |
+| Slew at SS | ≤ 320 ps | 0 pins over, worst 302.4 ps | run 6, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 291.7 ps, 59.2 ps (own report, extracted); sign-off: mean arrival 240.1 ps, skew 48.2 ps, clock slew 20.7 ps | run 6, `make report`, `clocks` |
+| SLVT share | ≤ 25% of cells | see the own check `size` of run 6 below | run 6, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (63% routed, with the clock tree and repair) | run 6 |
+| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 6 |
+| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 6, `goals`, floorplan check |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 44 µm of signal wire | run 6 |
+| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT, 108 mW, worst at window SRAMs fed 3 to 9 µm away | run 6, `ir` |
+| Power, workload run | reported | 108.3 mW at TT (49.5 mW of it in the SRAMs) | run 6, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers and inverters), about 107,400 routed, 8 SRAMs | run 6 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | see the own check `liberty_models` of run 6 below (open) | run 6, `flow/check_models.py` |
 
-A second whole run with `--record` (commit 06d62ad) read 24 checks
-passed and `ir`, `slack` and `electrical` open; its one failure was the
-row for the run record, which that run wrote and which is now removed.
-The misses stand in `signoff/pending` with their figures and causes.
-Setup, hold and slew need repair on extracted parasitics, a scripted ECO
-stage that the flow does not have yet. The IR drop needs a denser supply
-grid at the window SRAMs, and the M7 supply straps lie 0.272 µm off the
-plan's tracks with VDD and VSS in the other order, which a fix of
-`flow/pdn.tcl` mends at the cost of a rebuild from the power grid. The
-hand-off views were written from run 5 with `make views` (abstract LEF
-without the reserved M7 bands, netlist, pin-order file, Liberty at SS, TT
-and FF, each corner in a session of its own). They have not been compared
-with the extracted port slack.
+The whole sign-off of run 6 read SIGNOFF FAIL: 25 checks passed, `slack`
+was open, and `ir` and `electrical` failed only because their rows in
+`signoff/pending` had nothing left to cover. Both rows are removed, so the
+next whole run reads SIGNOFF OPEN on this database, with setup at SS as
+the one open class. The run renewed `runs/signoff.csv`. The power grid of
+the specification, section 5.5, took the drop from 4.69% and 3.01% in run 5
+to 1.04% and 1.03%, and the repair margins took the slew misses from 54 to
+0. Setup missed by 17.5 ps because the gap between the global-route
+estimate and extraction grew to 36.5 ps, against the 20 ps margin. The ECO
+stage now swaps the failing paths to faster threshold flavours without
+touching a wire, and read +7.4 ps on the same database, but that has not
+been through the sign-off. The own checks of `make signoff` are listed
+below. The Liberty views stay in `signoff/pending`: OpenROAD's model
+writer drops the derates from the check arcs and writes one
+clock-to-output table.
 
 The cell count is well above the plan's estimate. The specification,
-section 7.2, gives the count of the first synthesis and why `ENGINES`
-stays at 3.
+section 7, counts the cells of each unit against the plan and gives why
+`ENGINES` stays at 3.
 
 ## Tools
 
