@@ -248,8 +248,8 @@ must not change while the macro is out of reset.
 
 Each instance has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``.
 The chains are stitched after placement, in placement order, and hold
-no SRAM. In run 5 the 13,220 scan flops made
-chains of 827 flops (0 to 3) and 826 flops (4 to 15). The test enable of every
+no SRAM. In run 6 the 13,453 scan flops made
+chains of 841 flops (0 to 12) and 840 flops (13 to 15). The test enable of every
 clock gate is driven by ``scan_en``, so gated flops shift as well. Shift
 runs at 100 MHz on ``clk`` with ``scan_en`` at 1, and ``scan_en`` must be
 held at 0 in functional operation.
@@ -295,3 +295,31 @@ measured figure of each for the release run.
    ==============================================  ========================
 
 The latency is the ``latency_clocks`` figure of the testbench.
+
+13.1 Datasheet of run 6
+-----------------------
+
+The figures below were measured on run 6, whose sign-off ran at commit
+a04e7d5 on the routed database without the ECO stage. Clock figures at TT
+and FF are the sign-off's mean arrivals at the port registers.
+
+.. table:: Measured figures, run 6
+
+   ==============================================  ===============================
+   Item                                            Run 6
+   ==============================================  ===============================
+   Latency, port to port, both branches            53 clocks in every bench run
+   Clock insertion delay at SS, own report         291.7 ps (extracted)
+   Clock skew at SS, own report                    59.2 ps
+   Clock mean arrival at SS, TT, FF (sign-off)     240.1 ps, 182.5 ps, 152.5 ps
+   Clock skew at SS (sign-off), clock slew         48.2 ps, 20.7 ps
+   Setup slack at SS, func                         −17.5 ps (5 endpoints, open)
+   Output setup and hold slack at SS               +161.2 ps, +93.2 ps
+   Hold slack at FF, TT, SS                        +1.4 ps, +10.6 ps, +20.6 ps
+   Power at TT on the workload                     108.3 mW, 49.5 mW in SRAMs
+   Static IR drop at TT, VDD and VSS               1.04%, 1.03%
+   Cells after synthesis                           98,031 and 8 SRAMs
+   Die, pin grid                                   189.972 × 135.0 µm, 87 slots
+                                                   at 1.472 µm on east and west
+   ==============================================  ===============================
+
