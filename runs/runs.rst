@@ -27,7 +27,7 @@ identical DEF.
    5      2dab3d2  sign-off    −19.0      −0.106      −1.3       0         0      105,093    14,046.4
    6a     d79c982  global rt.  +18.0      0           +4.2       0         n/a    107,412    15,686 ³
    6      4fcae4c  global rt.  +19.0      0           +10.0      0         n/a    n/a        15,650 ³
-   6      a04e7d5  sign-off    −17.5      −0.033      +1.4       0         0      n/a        14,309
+   6      a04e7d5  sign-off    −17.5      −0.033      +1.4       0         0      107,039    14,309.1
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area

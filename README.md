@@ -54,15 +54,15 @@ are numbered as in `runs/runs.rst`.
 | Hold, extracted | ≥ 0 | +1.4 ps at FF, +10.6 ps at TT, +20.6 ps at SS | run 6, `slack` |
 | Slew at SS | ≤ 320 ps | 0 pins over, worst 302.4 ps | run 6, `electrical` |
 | Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 291.7 ps, 59.2 ps (own report, extracted); sign-off: mean arrival 240.1 ps, skew 48.2 ps, clock slew 20.7 ps | run 6, `make report`, `clocks` |
-| SLVT share | ≤ 25% of cells | see the own check `size` of run 6 below | run 6, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (63% routed, with the clock tree and repair) | run 6 |
+| SLVT share | ≤ 25% of cells | 8.5% of 107,039 routed cells (4.7% RVT, 86.8% LVT) | run 6, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (62.4% routed, with the clock tree and repair) | run 6 |
 | Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 6 |
 | Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 6, `goals`, floorplan check |
 | Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 44 µm of signal wire | run 6 |
 | Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT, 108 mW, worst at window SRAMs fed 3 to 9 µm away | run 6, `ir` |
 | Power, workload run | reported | 108.3 mW at TT (49.5 mW of it in the SRAMs) | run 6, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers and inverters), about 107,400 routed, 8 SRAMs | run 6 |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | see the own check `liberty_models` of run 6 below (open) | run 6, `flow/check_models.py` |
+| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers and inverters), 107,039 routed, 8 SRAMs | run 6 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports compared; outside 10 ps at 199 (SS), 112 (TT) and 104 (FF), worst 36.3 ps setup and 18.7 ps hold, the views optimistic (open) | run 6, `flow/check_models.py` |
 
 The whole sign-off of run 6 read SIGNOFF FAIL: 25 checks passed, `slack`
 was open, and `ir` and `electrical` failed only because their rows in
@@ -75,10 +75,13 @@ to 1.04% and 1.03%, and the repair margins took the slew misses from 54 to
 estimate and extraction grew to 36.5 ps, against the 20 ps margin. The ECO
 stage now swaps the failing paths to faster threshold flavours without
 touching a wire, and read +7.4 ps on the same database, but that has not
-been through the sign-off. The own checks of `make signoff` are listed
-below. The Liberty views stay in `signoff/pending`: OpenROAD's model
+been through the sign-off. Of the own checks of `make signoff`,
+`scan_sim` (16 chains of 840 and 841 flops), `reset_sim`, `size`,
+`floorplan`, `clock_tree` and `latency` passed and `liberty_models`
+failed. The Liberty views stay in `signoff/pending`: OpenROAD's model
 writer drops the derates from the check arcs and writes one
-clock-to-output table.
+clock-to-output table from the late analysis, so the views read slack
+optimistic at most ports.
 
 The cell count is well above the plan's estimate. The specification,
 section 7, counts the cells of each unit against the plan and gives why
@@ -111,7 +114,7 @@ global placement, legalisation with the placement checks), then
 | `make ci` | the continuous-integration run above |
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
 | `make route` | flow through clock tree, global and detailed routing |
-| `make eco` | repair on extracted parasitics of the routed database, incremental route (`flow/eco.tcl`) |
+| `make eco` | threshold swaps of the failing setup paths on the extracted routed database, wires untouched (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
 | `make gds` | flow through the ECO stage, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
 | `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty and SPEF at SS, TT and FF |
