@@ -573,12 +573,23 @@ count.
 5.7 RTL freeze
 --------------
 
-The RTL is frozen at commit 29237db, the last change to ``rtl/``. The die
-outline is fixed with it at 189.972 × 135.0 µm (25,646.2 µm²), the core at
-187.812 × 132.84 µm, from the synthesis of run 3 at 54% starting
-utilization and an aspect ratio of 1.414. A later RTL change needs a reason
-from a report, a review or a failing test, and is recorded in the run
-records.
+The RTL was frozen at commit 29237db. The die outline is fixed with it at
+189.972 × 135.0 µm (25,646.2 µm²), the core at 187.812 × 132.84 µm, from
+the synthesis of run 3 at 54% starting utilization and an aspect ratio of
+1.414. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in the run records.
+
+.. table:: RTL changes after the freeze
+
+   ==========  ===============================  ==========================================
+   Run         Change                           Reason
+   ==========  ===============================  ==========================================
+   7           Histogram flush arbiter keeps    Worst setup path of runs 5 and 6 (−19.0 and
+               the last grant as decoded masks  −17.5 ps at SS): the binary ``last_bin``
+               (16 bins, 8 groups) in place     drove all 128 bin comparisons through four
+               of the 7-bit ``last_bin``        buffers; 25 flops more per histogram, same
+                                                grant order, outline unchanged
+   ==========  ===============================  ==========================================
 
 6 Timing budget
 ===============

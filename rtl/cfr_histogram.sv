@@ -263,7 +263,15 @@ module cfr_histogram (
   logic            take_enable;
   logic [6:0]      grant_bin;
   logic [1:0]      grant_amount;
-  logic [6:0]      last_bin;
+
+  // The last grant is kept decoded rather than as a bin number: each bit
+  // of the masks below drives one gate per group, where a binary number
+  // drove all 128 comparisons through a buffer tree
+  logic [GROUP_SIZE-1:0] grant_pick;        // grant's bin within its group, one-hot
+  logic [GROUP_SIZE-1:0] above_next;
+  logic [GROUPS-1:0]     group_after_next;
+  logic [GROUPS-1:0]     last_group;        // group of the last grant, one-hot
+  logic [GROUPS-1:0]     group_after;       // groups after the last grant's group
 
   logic            take_valid;
   logic [6:0]      take_bin;
@@ -281,12 +289,8 @@ module cfr_histogram (
     return request & ~below;
   endfunction
 
-  // Bins after the last grant come first
-  always_comb begin
-    for (int j = 0; j < GROUP_SIZE; j++) begin
-      above_last[j] = (4'(j) > last_bin[3:0]);
-    end
-  end
+  // Bins after the last grant come first. above_last is a register,
+  // set below from the grant.
 
   // Pick within each group
   always_comb begin
@@ -297,11 +301,11 @@ module cfr_histogram (
       ready_above[g] = ready[g] & above_last;
       group_ready[g] = |ready[g];
 
-      if (3'(g) == last_bin[6:4]) begin
+      if (last_group[g]) begin
         group_upper[g] = |ready_above[g];
         local_pick[g]  = (|ready_above[g]) ? first_one(ready_above[g]) : first_one(ready[g]);
       end else begin
-        group_upper[g] = group_ready[g] & (3'(g) > last_bin[6:4]);
+        group_upper[g] = group_ready[g] & group_after[g];
         local_pick[g]  = first_one(ready[g]);
       end
 
@@ -328,25 +332,41 @@ module cfr_histogram (
   always_comb begin
     grant_bin    = 7'd0;
     grant_amount = 2'd0;
+    grant_pick   = '0;
     for (int g = 0; g < GROUPS; g++) begin
       group_grant[g] = take_enable & group_win[g];
       grant_bin      = grant_bin | ({7{group_win[g]}} & {3'(g), local_index[g]});
       grant_amount   = grant_amount | ({2{group_win[g]}} & local_amount[g]);
+      grant_pick     = grant_pick | ({GROUP_SIZE{group_win[g]}} & local_pick[g]);
       for (int j = 0; j < GROUP_SIZE; j++) begin
         grant[g * GROUP_SIZE + j] = group_grant[g] & local_pick[g][j];
       end
     end
   end
 
+  // Masks of the next grant: bins of a group and groups after it
+  always_comb begin
+    for (int j = 0; j < GROUP_SIZE; j++) begin
+      above_next[j] = |(grant_pick & ((GROUP_SIZE'(1) << j) - GROUP_SIZE'(1)));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_after_next[g] = |(group_win & ((GROUPS'(1) << g) - GROUPS'(1)));
+    end
+  end
+
   // A wipe leaves the last grant at bin 127, so the search restarts at bin 0
   always_ff @(posedge clk) begin
     if (wipe) begin
-      take_valid <= 1'b0;
-      last_bin   <= 7'd127;
+      take_valid  <= 1'b0;
+      above_last  <= '0;
+      last_group  <= GROUPS'(1) << (GROUPS - 1);
+      group_after <= '0;
     end else if (take_accept) begin
       take_valid <= any_ready & ~sweep_active;
       if (any_ready && !sweep_active) begin
-        last_bin <= grant_bin;
+        above_last  <= above_next;
+        last_group  <= group_win;
+        group_after <= group_after_next;
       end
     end
   end
