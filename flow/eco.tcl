@@ -75,6 +75,73 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "vt_swap" -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+report_eco "after setup swaps"
+
+# ==================================================================
+# Hold swaps at FF
+# ==================================================================
+
+# repair_timing mends hold with buffers only, and buffers need new
+# wires. A cell that drives a short path is swapped instead to the
+# next slower flavour of the same footprint, where the setup slack
+# through it leaves room. scan_en stays free, so shift paths count.
+set hold_target   3.0
+set setup_reserve 25.0
+set flavours      {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+set db            [ord::get_db]
+
+proc slower_master {master} {
+  global flavours db
+  set name [$master getName]
+  foreach faster [lrange $flavours 0 end-1] slower [lrange $flavours 1 end] {
+    if {[string match *$faster $name]} {
+      set other [$db findMaster [string range $name 0 end-[string length $faster]]$slower]
+      return [expr {$other eq "NULL" ? "" : $other}]
+    }
+  }
+  return ""
+}
+
+set hold_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  # Path pins are read first, since a slack query ends the path list
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set names {}
+    foreach pin [[$end path] pins] {
+      if {![$pin is_top_level_port]} { lappend names [get_full_name $pin] }
+    }
+    lappend paths $names
+  }
+  if {![llength $paths]} break
+
+  set touched {}
+  foreach names $paths {
+    set best ""
+    set best_slack $setup_reserve
+    foreach name $names {
+      set pin   [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $touched [$inst getName]] || [slower_master [$inst getMaster]] eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack} {
+        set best       $inst
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      dict set touched [$best getName] 1
+      $best swapMaster [slower_master [$best getMaster]]
+    }
+  }
+  puts "eco: hold round $round, [llength $paths] endpoints under $hold_target ps, [dict size $touched] cells slowed"
+  if {![dict size $touched]} break
+  incr hold_swaps [dict size $touched]
+}
+puts "eco: $hold_swaps hold swaps"
+report_eco "after hold swaps"
 
 if {[llength [$block getInsts]] != [dict size $masters_before]} {
   error "the ECO added or removed cells"
