@@ -170,8 +170,10 @@ if {$parasitics eq "spef"} {
   read_spef $build/6_final.spef
 }
 
-# Timing model
-write_timing_model -library_name cfr_$view -cell_name cfr $views/cfr_$view.lib
+# Timing model. write_timing_model swaps the SDC's derates out while it
+# runs, and model_arcs.tcl replaces its port arcs further below.
+set raw $build/views_raw_$view.lib
+write_timing_model -library_name cfr_$view -cell_name cfr $raw
 
 # Insertion delay. The chip balances its tree to the SDC's reference
 # register, whose early and late arrival from the clk pin the model
@@ -189,4 +191,8 @@ foreach {name bound} {early min late max} {
 }
 puts $fh [format "%-10s %.2f" mean [mean_clock_arrival clk]]
 close $fh
+
+# Port arcs from flat timing. This removes the derates and changes the
+# port loads, so it comes last.
+source $flow_dir/model_arcs.tcl
 puts "views: timing view $view written"

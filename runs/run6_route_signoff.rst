@@ -79,7 +79,7 @@ ECO on the routed database
 ==========================
 
 ``flow/eco.tcl`` extracts the routed database, writes and reads back the
-SPEF for SS and FF, and repairs on it. It took five attempts in run 6,
+SPEF for SS and FF, and repairs on it. It took seven attempts in run 6,
 each a stage run of its own on the same routed database.
 
 .. table:: ECO attempts of run 6
@@ -108,6 +108,10 @@ each a stage run of its own on the same routed database.
             and lists them, ``flow/eco_apply.tcl`` makes    +1.4 ps extracted, no net unrouted (a trial in a
             them with ``swapMaster`` on the routed          build folder of its own, after the sign-off below
             database                                        had started)
+   7        as 6, and hold swaps at FF: the cell on each    15 setup and 4 hold swaps (four delay-line launch
+            path under 3 ps with the most setup slack       flops, LVT to RVT), setup +7.4 ps, hold +1.4 to
+            (at least 25 ps) goes to the next slower        +3.4 ps extracted at FF (a trial of commit d50bef5
+            flavour                                         in a build folder of its own, 18 minutes)
    =======  ==============================================  ====================================================
 
 The detailed route of attempt 2 read guides for every net, not only for

@@ -114,7 +114,7 @@ global placement, legalisation with the placement checks), then
 | `make ci` | the continuous-integration run above |
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
 | `make route` | flow through clock tree, global and detailed routing |
-| `make eco` | threshold swaps of the failing setup paths on the extracted routed database, wires untouched (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
+| `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
 | `make gds` | flow through the ECO stage, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
 | `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty and SPEF at SS, TT and FF |
