@@ -43,6 +43,8 @@ repair at global route, with margins of 20 ps and 10 ps.
 
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
-``run5_route_signoff.rst``, ``run6_power_grid.rst`` and
-``run6_route_signoff.rst``. The sign-off row of run 6 is the routed
-database without the ECO stage.
+``run5_route_signoff.rst``, ``run6_power_grid.rst``,
+``run6_route_signoff.rst`` and ``run6_rc_correlation.rst``. The sign-off
+row of run 6 is the routed database without the ECO stage. The last
+record times run 6's netlist with estimated and extracted parasitics and
+adds no row.
