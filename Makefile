@@ -182,16 +182,25 @@ report: $(BUILD)/reports/clock.rpt
 
 # Hand-off views in build/flow/views: abstract LEF, netlist, pin
 # order and SDC, then Liberty and SPEF of each corner in a session
-# of its own
-VIEWS        := abstract ss tt ff
+# of its own. The corners run side by side, since each one times the
+# flat macro at seven output loads (about 15 minutes).
+VIEW_CORNERS := ss tt ff
+VIEW_RUN      = $(FLOW_ENV) CFR_VIEW=$(1) $(TIME) -o $(LOGS)/views_$(1).time \
+                $(OPENROAD) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1
 .PHONY: views
 views: $(BUILD)/reports/clock.rpt
 	@mkdir -p $(LOGS)
-	for view in $(VIEWS); do \
-	  $(FLOW_ENV) CFR_VIEW=$$view $(TIME) -o $(LOGS)/views_$$view.time $(OPENROAD) flow/views.tcl \
-	    > $(LOGS)/views_$$view.log 2>&1 || { tail -n 20 $(LOGS)/views_$$view.log; exit 1; }; \
-	  echo "views $$view: $$(cat $(LOGS)/views_$$view.time)"; \
-	done
+	$(call VIEW_RUN,abstract) || { tail -n 20 $(LOGS)/views_abstract.log; exit 1; }
+	@echo "views abstract: $$(cat $(LOGS)/views_abstract.time)"
+	failed=0; \
+	for view in $(VIEW_CORNERS); do rm -f $(LOGS)/views_$$view.time; ( $(call VIEW_RUN,$$view) ) & done; \
+	wait; \
+	for view in $(VIEW_CORNERS); do \
+	  if [ -s $(LOGS)/views_$$view.time ] && grep -q "timing view $$view written" $(LOGS)/views_$$view.log; then \
+	    echo "views $$view: $$(cat $(LOGS)/views_$$view.time)"; \
+	  else tail -n 20 $(LOGS)/views_$$view.log; failed=1; fi; \
+	done; \
+	exit $$failed
 	@ls $(BUILD)/views
 
 clean:

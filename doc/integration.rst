@@ -61,7 +61,43 @@ The chip reads one view per corner. The views model functional mode, with
 ``scan_en`` held at 0, so ``scan_en`` has no arc. ``scan_in`` keeps its
 setup and hold arcs into the first flop of each chain. Shift mode is timed
 on the netlist with the SPEF and the shift constraints. Each port arc
-contains the macro's own clock path from the ``clk`` pin.
+contains the macro's own clock path from the ``clk`` pin, measured from an
+ideal edge at that pin.
+
+OpenROAD's ``write_timing_model`` gives the pins, their capacitance and
+the clock tree arcs of each view. Its port arcs are replaced by arcs
+measured on the flat netlist in the same session
+(``flow/model_arcs.tcl``), because the model writer removes the timing
+derates of the constraints while it runs and keeps only the late
+analysis of each output. The arcs of the view are listed below.
+
+.. table:: Port arcs of the Liberty views
+
+   ==================  ==========================  =====================================
+   Arc                 Table over                  Contents
+   ==================  ==========================  =====================================
+   setup, hold         input slew at the port,     worst margin of the registers behind
+                       5 to 320 ps                 the port, derates of the constraints
+                                                   included
+   clock to output,    output load, 1.44 to        clock path, register and output
+   late and early      92.16 fF plus the pin's     logic without derate, from the late
+                       own capacitance             and from the early analysis
+   ==================  ==========================  =====================================
+
+A timing tool derates delay arcs but not check arcs. The setup and hold
+arcs therefore contain the macro's own OCV of the functional constraints
+(5% on cells and nets, 10% on the SRAMs), and the chip must not derate
+them again. The clock-to-output arcs contain no derate, and the chip
+applies its own ``set_timing_derate -cell_delay`` of 0.95 and 1.05 to
+them as to any cell. With other derates at the chip, the check arcs no
+longer match the chip's analysis and the views must be written again.
+
+Each output has two clock-to-output arcs, because the early analysis of
+the flat macro is faster than the late one (smaller pin capacitance and
+slews), by 11 to 19 ps at SS with a load of 10 fF. The two arcs belong
+to the modes ``late`` and ``early`` of the mode group ``analysis``. The
+chip must select neither mode, so that its timing tool takes the later
+arc for setup and the earlier one for hold.
 
 The model check compares every view with the flat routed netlist and its
 SPEF at the same corner, each in a session of its own. Both read the
@@ -69,13 +105,35 @@ functional constraints. The flat side counts the port budgets from the
 clock arrival at the reference register of the constraints. The views
 session writes that register's early and late arrival beside each view,
 and the model's clock pin is set ahead by the late arrival for setup and
-the early one for hold, so that both sides time from the same edge. The setup and hold slack of the view must agree with
-the flat netlist within 10 ps at every port, at SS, TT and FF. OpenROAD's
-model writer leaves the timing derates of the constraints out of its
-check arcs and gives each output one clock-to-output table from the late
-analysis, so its views read slack optimistic at most input ports and for
-output hold. The README
-gives the result of the check for the release run.
+the early one for hold, so that both sides time from the same edge. The
+setup and hold slack of the view must agree with the flat netlist within
+10 ps at every port, at SS, TT and FF. The results on the routed
+database of run 6 (commit 1cb31cf of the flow) are given below for the
+204 ports, first with the arcs of ``write_timing_model`` and then with
+the measured arcs. A positive difference means that the view reads more
+slack than the flat netlist.
+
+.. table:: Liberty views against flat port slack, run 6
+
+   ======  ====================  ===============  ===============  ===============
+   Corner  Arcs                  Ports outside    Largest setup    Largest hold
+                                 10 ps            difference (ps)  difference (ps)
+   ======  ====================  ===============  ===============  ===============
+   SS      write_timing_model    199              +36.3            +18.7
+   SS      measured              0                +3.9             +4.6
+   TT      write_timing_model    112              +26.1            +13.8
+   TT      measured              0                +2.2             +2.7
+   FF      write_timing_model    104              +21.0            +10.7
+   FF      measured              0                +0.9             +1.3
+   ======  ====================  ===============  ===============  ===============
+
+The largest remaining differences are positive and at inputs. At SS
+they match the spread between the early and late delay of the driving
+cell of the ``clk`` port in the flat session (4.5 ps), which lies
+between the reference register and the capturing register there and has
+no counterpart in the view. The measured arcs take the port slew and load
+at the table indices, and a chip driver or load between two indices is
+interpolated.
 
 3 Placement and pins
 ====================

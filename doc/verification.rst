@@ -587,11 +587,14 @@ the bench figures of the sign-off report and was seen to fail on a report
 with a latency of 61 clocks. The floorplan check was seen to fail on a DEF
 whose die was widened to 760 µm.
 
-The model check was seen to fail on a copy of the TT view with 20 ps added
-to one clock-to-output arc (the port read 22 ps apart on setup and 26 ps
-on hold). It also fails on the views as OpenROAD writes them, because the
-model writer leaves the timing derates out of its check arcs and gives
-each output one clock-to-output table from the late analysis. The miss
-stands in ``signoff/pending`` with the figures of the last run.
+The Liberty views take their port arcs from the flat netlist
+(integration notes, section 2.1). With the views as OpenROAD writes them,
+the model check failed at 199, 112 and 104 of 204 ports (SS, TT, FF),
+because the model writer leaves the timing derates out of its check arcs
+and gives each output one clock-to-output table from the late analysis.
+The measured arcs pass at every port and corner on the routed database of
+run 6 (commit 1cb31cf of the flow). The check was seen to fail on a copy
+of the TT view with 20 ps added to the setup arc of ``tx0_in_i[3]``
+(the port read 18.0 ps apart on setup, one port outside 10 ps).
 
 The level is flat, so no timing across a hierarchy is needed.
