@@ -16,38 +16,49 @@ logs=$build/signoff/own
 mkdir -p "$logs"
 summary=$logs/summary.txt
 : > "$summary"
-failed=0
+rm -f "$logs"/*.status
 
+# Each check leaves its status in a file of its own, so that checks can
+# run side by side and the summary still comes out in a fixed order
 check() {
   name=$1
   shift
   if "$@" > "$logs/$name.log" 2>&1; then
-    status=PASS
+    echo PASS > "$logs/$name.status"
   else
-    status=FAIL
-    failed=1
+    echo FAIL > "$logs/$name.status"
   fi
-  printf '%-16s %s\n' "$name" "$status" | tee -a "$summary"
 }
 
 # Sign-off command, modes func and shift, corners SS, TT and FF
-# Only SIGNOFF PASS, the last line of its output, passes
 # A run with SIGNOFF_RECORD=1 renews runs/signoff.csv, which is then
 # committed with the figures that it holds
 record=${SIGNOFF_RECORD:+--record}
-check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record; true"
-tail -n 1 "$logs/signoff.log" | grep -qx 'SIGNOFF PASS' || { sed -i '$ s/PASS$/FAIL/' "$summary"; failed=1; }
+check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record; true" &
 
-# Own checks
-check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final"
+# Own checks beside it
+check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final" &
 check reset_sim   tests/reset/run_reset.sh "$build/reset"
 check size        env CFR_STAGE=6_final CFR_BUILD="$build/flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
                     openroad -no_init -no_splash -exit flow/report_size.tcl
 check floorplan   $python flow/check_floorplan.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" \
                     --floorplan "$build/flow/2_floorplan.def" --placed "$build/flow/6_final.def"
 check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
-check latency     $python flow/bench_latency.py "$out/report.json"
 check liberty_models $python flow/check_models.py --views "$build/flow/views" --spef "$build/flow/6_final.spef" --out "$build/models"
+wait
+
+# Only SIGNOFF PASS, the last line of the command's output, passes
+tail -n 1 "$logs/signoff.log" | grep -qx 'SIGNOFF PASS' || echo FAIL > "$logs/signoff.status"
+
+# The latency check reads the sign-off report
+check latency     $python flow/bench_latency.py "$out/report.json"
+
+failed=0
+for name in signoff scan_sim reset_sim size floorplan clock_tree latency liberty_models; do
+  status=$(cat "$logs/$name.status" 2>/dev/null || echo FAIL)
+  [ "$status" = PASS ] || failed=1
+  printf '%-16s %s\n' "$name" "$status" | tee -a "$summary"
+done
 
 echo "summary in $summary"
 exit $failed
