@@ -306,8 +306,8 @@ must not change while the macro is out of reset.
 
 Each instance has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``.
 The chains are stitched after placement, in placement order, and hold
-no SRAM. In run 6 the 13,453 scan flops made
-chains of 841 flops (0 to 12) and 840 flops (13 to 15). The test enable of every
+no SRAM. In run 7 the 13,497 scan flops made
+chains of 844 flops (0 to 8) and 843 flops (9 to 15). The test enable of every
 clock gate is driven by ``scan_en``, so gated flops shift as well. Shift
 runs at 100 MHz on ``clk`` with ``scan_en`` at 1, and ``scan_en`` must be
 held at 0 in functional operation.

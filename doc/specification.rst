@@ -358,7 +358,7 @@ no partial reset.
 4.3 Scan
 --------
 
-The macro has full scan in 16 chains of 840 or 841 flops each. Flops are
+The macro has full scan in 16 chains of 843 or 844 flops each. Flops are
 replaced by scan flops after synthesis and the chains are stitched in
 placement order by a script on the placed database. The ASAP7 scan flop
 has only a QN output, so every stage of a chain inverts. A bit shifted
