@@ -34,6 +34,10 @@ close $fh
 puts "eco: $swapped cells swapped"
 if {![design_is_routed]} { error "the swaps left unrouted nets" }
 
+# Saved ahead of the extraction, which rewrites the wires and drops the
+# detailed router's patch shapes (176,393 in run 7)
+write_db $build/5_4_eco.odb
+
 # ==================================================================
 # Extraction and report
 # ==================================================================
@@ -56,5 +60,3 @@ report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-
-write_db $build/5_4_eco.odb
