@@ -501,7 +501,9 @@ bin 100 writes zero instead of 2^62, and the final READ_HIST of branch 0
 fails at word 401 of 513, the top word of bin 100, which reads 0000
 instead of 4000.
 
-The two survivors are listed below.
+The two survivors are listed below. The draw of run 7, on the RTL with the
+decoded flush arbiter (commit f52d6f9), adds two control survivors in that
+arbiter, listed after them.
 
 .. table:: Surviving mutants
 
@@ -517,6 +519,26 @@ The two survivors are listed below.
    mh × t1[7:0] of branch 0 stuck at 1         proof of the check does not finish in its
                                                time
    ==========================================  ============================================
+
+.. table:: Surviving control mutants of run 7
+
+   ==========================================  ============================================
+   Mutant                                      Reason no run catches it
+   ==========================================  ============================================
+   ``sweep_active`` stuck at 1 in the load     The masks of the last grant never load, so
+   condition of the last-grant masks of the    the arbiter picks bins in fixed priority.
+   branch 0 histogram (``above_last``)         Every take still flushes its bin, and reads
+                                               forward amounts in flight, so no run sees
+                                               the order. Whether fixed priority can
+                                               starve a bin was not analysed
+   ``take_accept`` inverted as the load        The masks load in the clocks without a
+   condition of the masks of the branch 1      grant and hold in those with one. The grant
+   histogram (``last_group``)                  order changes and nothing else, as above
+   ==========================================  ============================================
+
+A run that keeps many bins pending while readback takes the SRAM port
+would be needed to show the order, and none was written in run 7. Both
+mutants stay listed as survivors.
 
 The threshold unit must be idle after its local reset whenever neither
 meter reports an interval end and no job is held or running. A job takes

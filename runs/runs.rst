@@ -28,11 +28,15 @@ identical DEF.
    6a     d79c982  global rt.  +18.0      0           +4.2       0         n/a    107,412    15,686 ³
    6      4fcae4c  global rt.  +19.0      0           +10.0      0         n/a    n/a        15,650 ³
    6      a04e7d5  sign-off    −17.5      −0.033      +1.4       0         0      107,039    14,309.1
+   7      f52d6f9  global rt.  +17.0      0           +10.0      0         n/a    n/a        15,652 ³
+   7      f28957d  extracted   −11.6      −0.032      +5.8       0         0      107,120    n/a
+   7      ec2eb63  sign-off    +7.3 ⁴     0           +5.8 ⁴     0         0      107,120    14,311.2
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
 as OpenROAD reports it (cells and SRAMs), 62% of the core. The sign-off row
-of run 5 reads extracted parasitics, with hold at FF.
+of run 5 reads extracted parasitics, with hold at FF. ⁴ After the ECO,
+extracted in the ECO stage; the sign-off passed setup and hold.
 
 Run 6a rebuilt the macro from synthesis with the repair margins of
 section 5.5 and the first new power grid, and was stopped before detailed
@@ -44,7 +48,8 @@ repair at global route, with margins of 20 ps and 10 ps.
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
-``run6_route_signoff.rst`` and ``run6_rc_correlation.rst``. The sign-off
+``run6_route_signoff.rst``, ``run6_rc_correlation.rst`` and
+``run7_route_signoff.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

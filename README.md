@@ -15,73 +15,70 @@ Per-branch meters, a 128-bin power histogram in a 128 × 64 SRAM and a
 packet-based configuration lane complete the macro. The chip arrays 16
 instances in a column.
 
-![Placed cells by unit](runs/run6_units.png)
+![Placed cells by unit](runs/run7_units.png)
 
-The picture shows the placed cells of run 6 coloured by unit, branch 0 in
+The picture shows the placed cells of run 7 coloured by unit, branch 0 in
 the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: not signed off.** RTL is frozen at commit 29237db with the die
-at 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, set by the
-synthesis of run 3 at 54% starting utilization and an aspect ratio of
-1.414 (specification, section 5.7). The flow runs from the RTL to GDS,
-with a scripted ECO stage on the routed database, and `make signoff`
-writes the hand-off views and runs the whole sign-off, whose misses stand
-in `signoff/pending`. The figures below come from run 6 and its sign-off
-at commit a04e7d5.
+**Status: not signed off.** The whole sign-off of run 7 read SIGNOFF FAIL:
+23 checks passed, setup and hold among them, and `routing`, `drc`, `lvs`,
+`clocks` and `rtl` failed. The first three come from the ECO stage, which
+saved the database after an extraction that rewrote the router's wires
+and dropped their patch shapes. The clock slew miss lies on one gated
+leaf net of a histogram, and `rtl` found 748 of 13,433 registers whose
+next state differs from the RTL, starting in the decoded arbiter. Neither
+cause is found yet, and both stand in `signoff/pending`. The fix is in commit 00914f9, and run 7b,
+which reruns the ECO stage and everything after it on run 7's routed
+database, had not finished when this README was written. The die is
+189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed at
+RTL freeze (specification, section 5.7). The RTL changed once after the
+freeze, in the histogram's flush arbiter (commit f52d6f9), for the worst
+setup path of runs 5 and 6.
 
 ## Targets and results
 
-The layout and sign-off figures come from run 6, which rebuilt the macro
-from synthesis in an empty build folder with the flow scripts of commit
-4fcae4c (the RTL of 29237db) and ran `make signoff RECORD=1` at commit
-a04e7d5 on the routed database without the ECO stage (see
-`runs/run6_route_signoff.rst`). The ECO stage that works, threshold swaps
-in two sessions, was tried on the same routed database after the sign-off
-had started and read setup −17.5 ps before and +7.4 ps after on the
-extracted macro, with 15 cells swapped. It has not been signed off. Runs
-are numbered as in `runs/runs.rst`.
+The figures come from run 7, which rebuilt the macro from synthesis in an
+empty build folder with the RTL and flow of commit f52d6f9, and ran the
+ECO stage, views and `make signoff RECORD=1` at commit f28957d (pending
+list of ec2eb63). See `runs/run7_route_signoff.rst`. Runs are numbered
+as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 6, `bench` |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 6, `bench`, all 12 runs |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 6, `bench`, `gatesim` |
-| Line and branch coverage | ≥ 90% | 98.6% lines, 98.6% branches | run 6, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 28 of 30 (93.3%, 2 more equivalent), 20 of 20 | run 6, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | −17.5 ps, 5 of 27,281 endpoints, TNS −32.6 ps, without the ECO (open); +7.4 ps after the ECO of threshold swaps, OpenROAD on the extracted macro, not signed off | run 6, `slack` |
-| Hold, extracted | ≥ 0 | +1.4 ps at FF, +10.6 ps at TT, +20.6 ps at SS | run 6, `slack` |
-| Slew at SS | ≤ 320 ps | 0 pins over, worst 302.4 ps | run 6, `electrical` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 291.7 ps, 59.2 ps (own report, extracted); sign-off: mean arrival 240.1 ps, skew 48.2 ps, clock slew 20.7 ps | run 6, `make report`, `clocks` |
-| SLVT share | ≤ 25% of cells | 8.5% of 107,039 routed cells (4.7% RVT, 86.8% LVT) | run 6, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (62.4% routed, with the clock tree and repair) | run 6 |
-| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 6 |
-| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 6, `goals`, floorplan check |
-| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, 0 DRC beyond the stock classes, M7 44 µm of signal wire | run 6 |
-| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT, 108 mW, worst at window SRAMs fed 3 to 9 µm away | run 6, `ir` |
-| Power, workload run | reported | 108.3 mW at TT (49.5 mW of it in the SRAMs) | run 6, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 98,031 synthesised (79,465 without buffers and inverters), 107,039 routed, 8 SRAMs | run 6 |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports compared; outside 10 ps at 199 (SS), 112 (TT) and 104 (FF), worst 36.3 ps setup and 18.7 ps hold, the views optimistic (open) | run 6, `flow/check_models.py` |
+| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 7, `bench` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 7, `bench`, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 7, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | passed (3 of 3 items) | run 7, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 28 of 30 (93.3%, 2 more equivalent), 18 of 20 (90%, 3 more equivalent; 2 survivors in the decoded arbiter) | run 7, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | +7.3 ps in func (−11.6 ps before the ECO's nine threshold swaps); shift +4.09 ns | run 7, `slack` |
+| Hold, extracted | ≥ 0 | +5.8 ps at FF, +11.7 ps at TT, +12.2 ps at SS | run 7, `slack` |
+| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 7, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 310.9 ps, 73.0 ps (own report, extracted); sign-off: mean arrival 256.2 ps, skew 60.7 ps; clock slew 89.4 ps at TT over its 60 ps limit at 70 pins of one gated leaf net (open) | run 7, `make report`, `clocks` |
+| SLVT share | ≤ 25% of cells | 10.8% of 107,120 routed cells (5.0% RVT, 84.2% LVT) | run 7, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (62.4% routed, with the clock tree and repair) | run 7 |
+| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 7 |
+| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 7, `goals`, floorplan check |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations; the sign-off's `routing` and `drc` failed on the ECO's rewritten wires (open, run 7b) | run 7 |
+| RTL against the final netlist | match | 748 of 13,433 registers differ, 89 RTL registers without a partner (open) | run 7, `rtl` |
+| LVS | clean | 12 wires of the database missing from the GDS, from the same rewrite (open, run 7b) | run 7, `lvs` |
+| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 7, `ir` |
+| Power, workload run | reported | 108.4 mW at TT (49.5 mW of it in the SRAMs, 18.1 mW in the clock) | run 7, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 97,843 synthesised (79,094 without buffers and inverters), 107,120 routed, 8 SRAMs | run 7 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 4.6 / 5.2 ps (SS), 2.6 / 3.0 ps (TT), 1.2 / 1.6 ps (FF), setup / hold | run 7, `flow/check_models.py` |
 
-The whole sign-off of run 6 read SIGNOFF FAIL: 25 checks passed, `slack`
-was open, and `ir` and `electrical` failed only because their rows in
-`signoff/pending` had nothing left to cover. Both rows are removed, so the
-next whole run reads SIGNOFF OPEN on this database, with setup at SS as
-the one open class. The run renewed `runs/signoff.csv`. The power grid of
-the specification, section 5.5, took the drop from 4.69% and 3.01% in run 5
-to 1.04% and 1.03%, and the repair margins took the slew misses from 54 to
-0. Setup missed by 17.5 ps because the gap between the global-route
-estimate and extraction grew to 36.5 ps, against the 20 ps margin. The ECO
-stage now swaps the failing paths to faster threshold flavours without
-touching a wire, and read +7.4 ps on the same database, but that has not
-been through the sign-off. Of the own checks of `make signoff`,
-`scan_sim` (16 chains of 840 and 841 flops), `reset_sim`, `size`,
-`floorplan`, `clock_tree` and `latency` passed and `liberty_models`
-failed. The Liberty views stay in `signoff/pending`: OpenROAD's model
-writer drops the derates from the check arcs and writes one
-clock-to-output table from the late analysis, so the views read slack
-optimistic at most ports.
+Setup closed in run 7. The decoded arbiter took the histogram's paths
+from −17.5 ps (run 6) to −11.6 ps once extracted, and the ECO's nine
+threshold swaps to +7.3 ps, which the sign-off confirmed. The Liberty
+views now carry port arcs measured on the flat macro, and the model check
+passes at SS, TT and FF (integration notes, section 2.1). Of the own
+checks of `make signoff`, `scan_sim` (16 chains of 843 and 844 flops),
+`reset_sim`, `size`, `floorplan`, `clock_tree`, `latency` and
+`liberty_models` passed, and the run renewed `runs/signoff.csv`. The fitted RC values of
+`runs/run6_rc_correlation.rst` are not yet used by the flow. Two new
+control mutants in the decoded arbiter survive (see the verification
+plan, section 8).
 
 The cell count is well above the plan's estimate. The specification,
 section 7, counts the cells of each unit against the plan and gives why
