@@ -108,8 +108,12 @@ from LVT to SLVT and found no hold path under its 3 ps target.
 Sign-off
 ========
 
-``signoff run`` (8 jobs) read setup and hold as passed, with the own
-checks beside it, and failed four checks that the ECO stage caused.
+``signoff run`` (8 jobs, 54 minutes beside the start of run 7b) read
+SIGNOFF FAIL. Of its checks 23 passed, setup and hold among them, and
+``routing``, ``drc``, ``lvs``, ``clocks`` and ``rtl`` failed. The own
+checks, run beside it, all passed, ``liberty_models`` with 0 of 204 ports
+outside 10 ps at SS, TT and FF (largest differences 4.6 ps of setup and
+5.2 ps of hold at SS).
 
 ::
 
@@ -123,6 +127,10 @@ checks beside it, and failed four checks that the ECO stage caused.
    FAIL  routing      fail rules/Corner_Spacing/M3: 8466 in .../routing/violations.txt ...
                       note: no wire has a patch: extract_parasitics drops them, so write the
                       database and the DEF before it
+   FAIL  rtl          fail registers: 748 of 13433 registers' next states differ from the RTL:
+                      u_branch1.u_histogram.last_group, u_branch0.gen_engine[0].u_engine.depth_claimed[0], ...
+                      note: 89 registers of the RTL have no partner: u_branch1.depth_s11[0],
+                      u_branch1.u_histogram.group_after[1], u_branch1.u_histogram.last_group[6], ...
 
 ``flow/eco_apply.tcl`` made the threshold swaps, extracted the database
 for its report and only then wrote ``5_4_eco.odb``. The extraction
@@ -144,5 +152,15 @@ with a slew of 22 ps at its output and 81 ps at ``write_high[57]``, after
 23.6 ps of wire. Whether that wire comes from the same rewrite was not
 settled before run 7b.
 
+The ``rtl`` check compares the final netlist with the RTL register by
+register. ``equiv`` (final netlist against the synthesized one) and
+``gatesim`` (every bench run on both netlists) passed on the same
+netlist. Among the registers without a partner are bits of the new
+masks, and ``group_after[1]`` always equals ``last_group[0]``, so
+synthesis may have merged such pairs, which the check states that it
+handles. Why 748 next states differ, in units that the RTL change did
+not touch, was not found in this run.
+
 Run 7b reruns the ECO stage and everything after it on run 7's routed
-database at commit 00914f9, in a build folder of its own.
+database at commit 00914f9, in a build folder of its own. Its sign-off
+reads the pending list of commit 71012b5.
