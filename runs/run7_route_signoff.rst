@@ -149,8 +149,14 @@ The clock slew miss lies on one leaf net of the gated clock of the
 branch 1 histogram's write registers (``data_clock``). With the flow's
 own extraction of the final database, that leaf buffer drives 14 sinks
 with a slew of 22 ps at its output and 81 ps at ``write_high[57]``, after
-23.6 ps of wire. Whether that wire comes from the same rewrite was not
-settled before run 7b.
+23.6 ps of wire. Run 7b, with the wires as routed, reads the same
+figures, so the rewrite is not the cause. The leaf buffer stands at
+(173.0, 11.3) µm and ``write_high[57]`` at (139.2, 8.6) µm, and the
+leaf's 14 sinks spread over about 35 × 20 µm, so that the far sinks hang
+on a long M2 and M3 wire. In run 6 the same register read 18.5 ps after
+1.4 ps of wire. The tree builder's clustering of that gated leaf is the
+likely cause. A limit on the leaf diameter, or a repair of the clock
+nets after the tree, needs a rebuild from the clock tree.
 
 The ``rtl`` check compares the final netlist with the RTL register by
 register. ``equiv`` (final netlist against the synthesized one) and
