@@ -114,13 +114,13 @@ global placement, legalisation with the placement checks), then
 | `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
 | `make gds` | flow through the ECO stage, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
-| `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty and SPEF at SS, TT and FF |
+| `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty (port arcs measured on the flat macro, `flow/model_arcs.tcl`) and SPEF at SS, TT and FF, the corners side by side (about 15 minutes) |
 | `make check` | floorplan and scan check of the placed design |
 | `make reset-sim` | four-state reset simulation in Icarus (3 s) |
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`; about 5 hours from a clean checkout, most of it detailed routing |
+| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`; the own checks run beside the sign-off command; about 6 hours from a clean checkout at 8 threads (run 7), most of it detailed routing and repair |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
