@@ -589,6 +589,10 @@ failing test, and is recorded in the run records.
                (16 bins, 8 groups) in place     drove all 128 bin comparisons through four
                of the 7-bit ``last_bin``        buffers; 25 flops more per histogram, same
                                                 grant order, outline unchanged
+   8           Bit 0 of both masks and bit 1    The rtl check of run 7 could not pair the
+               of the group mask no longer      merged register (``group_after[1]`` equals
+               registers (constant, or equal    ``last_group[0]``) and failed; same flops
+               to ``last_group[0]``)            after synthesis, not yet laid out
    ==========  ===============================  ==========================================
 
 6 Timing budget

@@ -273,6 +273,14 @@ module cfr_histogram (
   logic [GROUPS-1:0]     last_group;        // group of the last grant, one-hot
   logic [GROUPS-1:0]     group_after;       // groups after the last grant's group
 
+  // Bit 0 of each mask is always 0 and bit 1 of group_after always
+  // equals last_group[0], so only the other bits are registers
+  logic [GROUP_SIZE-1:1] above_last_upper;
+  logic [GROUPS-1:2]     group_after_upper;
+
+  assign above_last  = {above_last_upper, 1'b0};
+  assign group_after = {group_after_upper, last_group[0], 1'b0};
+
   logic            take_valid;
   logic [6:0]      take_bin;
   logic [1:0]      take_amount;
@@ -289,8 +297,8 @@ module cfr_histogram (
     return request & ~below;
   endfunction
 
-  // Bins after the last grant come first. above_last is a register,
-  // set below from the grant.
+  // Bins after the last grant come first. above_last is set below
+  // from the grant.
 
   // Pick within each group
   always_comb begin
@@ -357,16 +365,16 @@ module cfr_histogram (
   // A wipe leaves the last grant at bin 127, so the search restarts at bin 0
   always_ff @(posedge clk) begin
     if (wipe) begin
-      take_valid  <= 1'b0;
-      above_last  <= '0;
-      last_group  <= GROUPS'(1) << (GROUPS - 1);
-      group_after <= '0;
+      take_valid        <= 1'b0;
+      above_last_upper  <= '0;
+      last_group        <= GROUPS'(1) << (GROUPS - 1);
+      group_after_upper <= '0;
     end else if (take_accept) begin
       take_valid <= any_ready & ~sweep_active;
       if (any_ready && !sweep_active) begin
-        above_last  <= above_next;
-        last_group  <= group_win;
-        group_after <= group_after_next;
+        above_last_upper  <= above_next[GROUP_SIZE-1:1];
+        last_group        <= group_win;
+        group_after_upper <= group_after_next[GROUPS-1:2];
       end
     end
   end
