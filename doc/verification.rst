@@ -501,9 +501,11 @@ bin 100 writes zero instead of 2^62, and the final READ_HIST of branch 0
 fails at word 401 of 513, the top word of bin 100, which reads 0000
 instead of 4000.
 
-The two survivors are listed below. The draw of run 7, on the RTL with the
-decoded flush arbiter (commit f52d6f9), adds two control survivors in that
-arbiter, listed after them.
+The two survivors are listed below. The draws on the RTL with the decoded
+flush arbiter add survivors in that arbiter, listed after them. Run 7
+(commit f52d6f9) caught 28 of 30 and 18 of 20. The RTL of commit a7eb127
+caught 27 of 30 (90.0 %) and 18 of 20 (90.0 %) in a trial of the
+continuous-integration run, with one survivor more.
 
 .. table:: Surviving mutants
 
@@ -520,24 +522,27 @@ arbiter, listed after them.
                                                time
    ==========================================  ============================================
 
-.. table:: Surviving control mutants of run 7
+.. table:: Surviving mutants in the decoded arbiter
 
    ==========================================  ============================================
    Mutant                                      Reason no run catches it
    ==========================================  ============================================
-   ``sweep_active`` stuck at 1 in the load     The masks of the last grant never load, so
-   condition of the last-grant masks of the    the arbiter picks bins in fixed priority.
-   branch 0 histogram (``above_last``)         Every take still flushes its bin, and reads
-                                               forward amounts in flight, so no run sees
+   Run 7: ``sweep_active`` stuck at 1 in the   The masks of the last grant never load, so
+   load condition of the masks of branch 0     the arbiter picks bins in fixed priority.
+   (control); a7eb127: ``!sweep_active``       Every take still flushes its bin, and reads
+   stuck at 0 there, branch 1 (all modules)    forward amounts in flight, so no run sees
                                                the order. Whether fixed priority can
                                                starve a bin was not analysed
    ``take_accept`` inverted as the load        The masks load in the clocks without a
-   condition of the masks of the branch 1      grant and hold in those with one. The grant
-   histogram (``last_group``)                  order changes and nothing else, as above
+   condition of the masks of branch 1          grant and hold in those with one. The grant
+   (control, both draws)                       order changes and nothing else, as above
+   a7eb127: ``!sweep_active`` inverted in      The masks load only while the sweep runs,
+   the load condition, branch 1 (control)      when no grant is made, and hold after it.
+                                               The grant order changes and nothing else
    ==========================================  ============================================
 
 A run that keeps many bins pending while readback takes the SRAM port
-would be needed to show the order, and none was written in run 7. Both
+would be needed to show the order, and none has been written. The
 mutants stay listed as survivors.
 
 The threshold unit must be idle after its local reset whenever neither

@@ -165,7 +165,20 @@ netlist. Among the registers without a partner are bits of the new
 masks, and ``group_after[1]`` always equals ``last_group[0]``, so
 synthesis may have merged such pairs, which the check states that it
 handles. Why 748 next states differ, in units that the RTL change did
-not touch, was not found in this run.
+not touch, was not found. Commit a7eb127 keeps the mask bits that are
+constant or equal to ``last_group[0]`` out of the registers, so that no
+pair is left to merge, with the same flops after synthesis. In a trial,
+``signoff run --only rtl`` on the placed netlist of that RTL (the
+continuous-integration placement, with ``files.odb`` pointed at it in a
+scratch copy of the configuration) proved every register but the 836
+compare points that rest on random cycles, as in run 6, and failed only
+on the ``cfr:rtl`` row of the pending list, which then covers nothing.
+
+::
+
+   FAIL  rtl          7 of 8 items passed, 798 s
+           fail pending/*: nothing fails under the pending row cfr:rtl: remove the row
+           note: not a full proof: 836 of 40989 compare points rest on 20000 random cycles
 
 Run 7b reruns the ECO stage and everything after it on run 7's routed
 database at commit 00914f9, in a build folder of its own. Its sign-off
