@@ -234,18 +234,18 @@ tree the ``clk`` pin of each instance is therefore a sink with an
 insertion delay equal to the macro's mean arrival, and the chip's tree
 reaches it that much earlier than a plain register.
 
-The clock figures of run 5 (commit 2dab3d2) are listed below. The
-insertion delay is the latest arrival at any sink at SS, derates
-included, and the skew is the spread of those arrivals.
+The clock figures of run 7b are listed below. The insertion delay is the
+latest arrival at any sink at SS, derates included, and the skew is the
+spread of those arrivals.
 
-.. table:: Clock figures of run 5
+.. table:: Clock figures of run 7b
 
    ==========================================  ==========  ==========
-   Figure                                      Limit       Run 5
+   Figure                                      Limit       Run 7b
    ==========================================  ==========  ==========
-   Insertion delay at SS, own clock report     350 ps      290.3 ps
-   Skew at SS, own clock report                80 ps       54.0 ps
-   Mean arrival at the registers, sign-off                 240.6 ps
+   Insertion delay at SS, own clock report     350 ps      310.9 ps
+   Skew at SS, own clock report                80 ps       73.0 ps
+   Mean arrival at the registers, sign-off                 256.2 ps
    ==========================================  ==========  ==========
 
 Both reports read extracted parasitics. The README gives the same
@@ -354,29 +354,33 @@ measured figure of each for the release run.
 
 The latency is the ``latency_clocks`` figure of the testbench.
 
-13.1 Datasheet of run 6
------------------------
+13.1 Datasheet of run 7b
+------------------------
 
-The figures below were measured on run 6, whose sign-off ran at commit
-a04e7d5 on the routed database without the ECO stage. Clock figures at TT
-and FF are the sign-off's mean arrivals at the port registers.
+The figures below were measured on run 7b, the routed database of run 7
+(RTL and flow of commit f52d6f9) with the ECO stage, views and sign-off
+of commit 00914f9. Clock figures at TT and FF are the sign-off's mean
+arrivals at the port registers. The macro is not signed off (README).
 
-.. table:: Measured figures, run 6
+.. table:: Measured figures, run 7b
 
    ==============================================  ===============================
-   Item                                            Run 6
+   Item                                            Run 7b
    ==============================================  ===============================
    Latency, port to port, both branches            53 clocks in every bench run
-   Clock insertion delay at SS, own report         291.7 ps (extracted)
-   Clock skew at SS, own report                    59.2 ps
-   Clock mean arrival at SS, TT, FF (sign-off)     240.1 ps, 182.5 ps, 152.5 ps
-   Clock skew at SS (sign-off), clock slew         48.2 ps, 20.7 ps
-   Setup slack at SS, func                         −17.5 ps (5 endpoints, open)
-   Output setup and hold slack at SS               +161.2 ps, +93.2 ps
-   Hold slack at FF, TT, SS                        +1.4 ps, +10.6 ps, +20.6 ps
-   Power at TT on the workload                     108.3 mW, 49.5 mW in SRAMs
+   Clock insertion delay at SS, own report         310.9 ps (extracted)
+   Clock skew at SS, own report                    73.0 ps
+   Clock mean arrival at SS, TT, FF (sign-off)     256.2 ps, 194.8 ps, 162.2 ps
+   Clock skew at SS (sign-off), clock slew         60.7 ps, 89.4 ps at TT (open)
+   Setup slack at SS, func                         +7.3 ps
+   Input setup and hold slack at SS                +61.4 ps, +12.2 ps
+   Output setup and hold slack at SS               +176.1 ps, +90.7 ps
+   Hold slack at FF, TT, SS                        +5.8 ps, +11.7 ps, +12.2 ps
+   Power at TT on the workload                     108.4 mW, 49.5 mW in SRAMs
    Static IR drop at TT, VDD and VSS               1.04%, 1.03%
-   Cells after synthesis                           98,031 and 8 SRAMs
+   Liberty views against flat port slack           0 of 204 ports outside 10 ps
+                                                   at SS, TT and FF
+   Cells after synthesis, routed                   97,843, 107,120 and 8 SRAMs
    Die, pin grid                                   189.972 × 135.0 µm, 87 slots
                                                    at 1.472 µm on east and west
    ==============================================  ===============================
