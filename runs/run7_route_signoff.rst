@@ -183,3 +183,40 @@ on the ``cfr:rtl`` row of the pending list, which then covers nothing.
 Run 7b reruns the ECO stage and everything after it on run 7's routed
 database at commit 00914f9, in a build folder of its own. Its sign-off
 reads the pending list of commit 71012b5.
+
+Run 7b
+======
+
+Run 7b copied run 7's build folder up to the routed database, and ran
+``make signoff RECORD=1`` from commit 00914f9 (pending list of 71012b5).
+The content stamps took it straight to the ECO stage. The ECO made the
+same nine swaps with the same figures, and ``5_4_eco.odb`` kept every
+patch shape. The sign-off read SIGNOFF OPEN: 26 checks passed, among
+them ``routing``, ``drc`` and ``lvs``, and ``clocks`` and ``rtl`` stayed
+open under their pending rows with the figures of run 7. Every own check
+passed, and the run renewed ``runs/signoff.csv`` with the same figures.
+
+::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  clocks       8 of 10 items passed
+   SIGNOFF OPEN cfr (not signed off): 26 passed; open: rtl, clocks
+
+.. table:: Sign-off of run 7 against run 7b
+
+   ============  ==============================  ==============
+   Check         Run 7                           Run 7b
+   ============  ==============================  ==============
+   routing       FAIL, 16 of 21 items            PASS
+   drc           FAIL, 18,520 V1 enclosures      PASS
+   lvs           FAIL, 12 wires not in the GDS   PASS
+   clocks        FAIL, slew 89.4 ps at TT        OPEN, same
+   rtl           FAIL, 748 registers             OPEN, same
+   slack         PASS, +7.3 ps, +5.8 ps          PASS, same
+   ============  ==============================  ==============
+
+What was not run: the release run (``signoff run --release``), since two
+checks are open, and a rebuild with the RTL of commit a7eb127 or with a
+fix of the wide clock leaf.

@@ -31,6 +31,7 @@ identical DEF.
    7      f52d6f9  global rt.  +17.0      0           +10.0      0         n/a    n/a        15,652 ³
    7      f28957d  extracted   −11.6      −0.032      +5.8       0         0      107,120    n/a
    7      ec2eb63  sign-off    +7.3 ⁴     0           +5.8 ⁴     0         0      107,120    14,311.2
+   7b     71012b5  sign-off    +7.3       0           +5.8       0         0      107,120    14,311.2
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -44,6 +45,10 @@ routing when the analysis at placement found that grid worse than run 5's
 on VSS. It ran from the working tree of d79c982 with the flow changes that
 4fcae4c then committed, except the grid. Its setup and hold are read after
 repair at global route, with margins of 20 ps and 10 ps.
+
+Run 7b is run 7's routed database with the ECO stage, fill, GDS, views
+and sign-off run again after the fix of commit 00914f9. Its sign-off read
+SIGNOFF OPEN, with ``clocks`` and ``rtl`` open.
 
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
