@@ -106,8 +106,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit 18fafa6 with an empty HOME passed in
-25 minutes.
+`.ci/run` on a clean clone of commit a7eb127 with an empty HOME passed in
+27 minutes.
 
 | Command | What it does |
 |---|---|
