@@ -22,7 +22,7 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME         := /usr/bin/time -f "%e s, %M kB"
 FLOW_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
-COMMON       := flow/settings.tcl flow/setup.tcl constraints/cfr_func.sdc
+COMMON       := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl constraints/cfr_func.sdc
 
 .PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts groute route eco fill gds report clean FORCE
 all: check

@@ -132,6 +132,9 @@ if {$pass ne "estimate"} { error "CFR_RC_PASS is extracted or estimate, not $pas
 # A fresh global route would not be.
 load_reference 5_2_groute
 if {![grt::have_routes]} { error "5_2_groute.odb carries no global route" }
+# The flow's constraints now carry the fitted values (wire_rc.tcl):
+# this pass starts from the platform's own
+source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 

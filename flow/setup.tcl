@@ -43,10 +43,11 @@ foreach sram {fakeram7_64x28 fakeram7_128x64} {
 
 # The layout flow's constraints leave scan_en free
 proc read_constraints {} {
-  global platform dont_use
+  global platform dont_use flow_dir
   set ::cfr_scan_free 1
   read_sdc $::env(CFR_ROOT)/constraints/cfr_func.sdc
   source $platform/setRC.tcl
+  source $flow_dir/wire_rc.tcl
   set_dont_use $dont_use
 }
 
