@@ -43,6 +43,13 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Leaf buffers that the H-tree left away from their registers (beside
+# an SRAM) go back onto them; see clock_tree.tcl
+source $flow_dir/clock_tree.tcl
+puts "Leaves before recentring"
+leaf_buffer_spread
+recentre_leaf_buffers 10.0
+
 # ==================================================================
 # SRAM clock pins onto the register tree
 # ==================================================================
@@ -51,7 +58,6 @@ clock_tree_synthesis \
 # net that drives leaf buffers. Hung on a leaf net it came 20 to 40 ps
 # after the registers, and its load on a net one level up delayed
 # every register below that net by about 7 ps.
-source $flow_dir/clock_tree.tcl
 set dbu [$block getDefUnits]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 foreach entry $sram_clocks {
@@ -84,6 +90,8 @@ foreach entry $sram_clocks {
 
 detailed_placement
 check_placement -verbose
+puts "Leaves after legalisation"
+leaf_buffer_spread
 
 # ==================================================================
 # Constraints again, timing repair
