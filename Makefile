@@ -243,9 +243,10 @@ ci:
 
 # The whole sign-off and the project's own checks on the final
 # database. It goes on past a failed check and fails at the end.
-# make signoff RECORD=1 also renews runs/signoff.csv.
+# make signoff RECORD=1 also renews runs/signoff.csv, and RELEASE=1
+# applies the release bars.
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt views
-	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
 
 # ==================================================================
 # Reset and scan simulations

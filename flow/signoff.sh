@@ -32,9 +32,12 @@ check() {
 
 # Sign-off command, modes func and shift, corners SS, TT and FF
 # A run with SIGNOFF_RECORD=1 renews runs/signoff.csv, which is then
-# committed with the figures that it holds
+# committed with the figures that it holds.
 record=${SIGNOFF_RECORD:+--record}
-check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record; true" &
+# SIGNOFF_RELEASE=1 applies the release bars, under which an item on
+# the pending list fails
+release=${SIGNOFF_RELEASE:+--release}
+check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record $release; true" &
 
 # Own checks beside it
 check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final" &
