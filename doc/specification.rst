@@ -22,7 +22,7 @@ the depth of the peak. A peak that finds no free engine is left to a hard
 clip at the threshold, which keeps the phase of the sample and is counted.
 Meters, histograms and an adaptive threshold complete the branch.
 
-The macro contains 97,843 standard cells after synthesis, against a
+The macro contains 97,821 standard cells after synthesis, against a
 planned 52,000, and eight SRAM macros of the ASAP7 platform. There are six
 fakeram7_64x28 window memories (three engines per branch) and two
 fakeram7_128x64 histogram memories (one per branch). The number of
@@ -667,11 +667,11 @@ the stage is left unused rather than filled with logic.
 7.1 Cells per unit
 ------------------
 
-The macro contains 97,843 standard cells and eight SRAMs after synthesis,
+The macro contains 97,821 standard cells and eight SRAMs after synthesis,
 against a planned size of about 52,000 cells and eight SRAMs. The counts
-below come from the synthesis of run 7, which reads the RTL of commit
-f52d6f9 (section 5.7). Only the histograms differ from the frozen RTL of
-run 6, by 188 cells less. Each unit is counted over its own module and every module below
+below come from the synthesis of run 8, which reads the RTL of commit
+a7eb127 (section 5.7). Only the histograms differ from the frozen RTL of
+run 6, by 210 cells less. Each unit is counted over its own module and every module below
 it, in both branches. The plan estimated one branch, so its branch
 figures are doubled here. Its estimates leave buffers out, so buffers and
 inverters are counted apart. Most of the inverters follow the QN output
@@ -689,9 +689,9 @@ of a flop, because the ASAP7 flop has no Q.
    Gain combiner                               6,000     9,812        1,585       8,227
    Delay lines                                 4,600 ¹   9,804        4,780       5,024
    Meters and post-limit power                 3,600     9,056        1,322       7,734
-   Histogram                                   10,000    26,012       3,843       22,169
+   Histogram                                   10,000    25,990       3,816       22,174
    Configuration, threshold and reset tree ²   2,500     7,411        1,627       5,784
-   Total                                       56,500    97,843       18,749      79,094
+   Total                                       56,500    97,821       18,722      79,099
    ==========================================  ========  ===========  ==========  ========
 
 ¹ Flops only. The delay lines hold 4,640 flops, and each drives an
@@ -719,7 +719,7 @@ SRAMs. No engine count brings the cells near 52,000, so the SRAM count
 decides and 3 is kept.
 
 The plan kept 3 while the count without buffers and inverters stayed
-within one engine step (4,800 cells) of 52,000. The count of 79,094 lies far outside
+within one engine step (4,800 cells) of 52,000. The count of 79,099 lies far outside
 that band at every engine count, so the band cannot decide between them.
 The choice was made at the first synthesis (run 1, 98,321 cells) and
 holds for the frozen RTL.
