@@ -592,7 +592,7 @@ failing test, and is recorded in the run records.
    8           Bit 0 of both masks and bit 1    The rtl check of run 7 could not pair the
                of the group mask no longer      merged register (``group_after[1]`` equals
                registers (constant, or equal    ``last_group[0]``) and failed; same flops
-               to ``last_group[0]``)            after synthesis, not yet laid out
+               to ``last_group[0]``)            after synthesis, laid out in run 8
    ==========  ===============================  ==========================================
 
 6 Timing budget
