@@ -243,8 +243,8 @@ ci:
 
 # The whole sign-off and the project's own checks on the final
 # database. It goes on past a failed check and fails at the end.
-# make signoff RECORD=1 also renews runs/signoff.csv, and RELEASE=1
-# applies the release bars.
+# make signoff RECORD=1 also renews runs/signoff.csv. RELEASE=1 applies
+# the release bars, in a run of its own after the record.
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt views
 	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
 

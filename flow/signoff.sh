@@ -35,8 +35,13 @@ check() {
 # committed with the figures that it holds.
 record=${SIGNOFF_RECORD:+--record}
 # SIGNOFF_RELEASE=1 applies the release bars, under which an item on
-# the pending list fails
+# the pending list fails. A release compares its figures with the
+# record, so the two need runs of their own, the record first.
 release=${SIGNOFF_RELEASE:+--release}
+if [ -n "$record" ] && [ -n "$release" ]; then
+  echo "signoff.sh: RECORD and RELEASE need a run each, the record first"
+  exit 2
+fi
 check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record $release; true" &
 
 # Own checks beside it
