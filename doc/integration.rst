@@ -135,6 +135,11 @@ no counterpart in the view. The measured arcs take the port slew and load
 at the table indices, and a chip driver or load between two indices is
 interpolated.
 
+On the routed database of run 8 the measured arcs again left 0 of 204
+ports outside 10 ps at every corner. The largest differences were
+5.3 ps of setup and 6.1 ps of hold at SS, 1.3 and 1.4 ps at TT, and 1.6
+and 1.9 ps at FF.
+
 3 Placement and pins
 ====================
 
@@ -234,18 +239,18 @@ tree the ``clk`` pin of each instance is therefore a sink with an
 insertion delay equal to the macro's mean arrival, and the chip's tree
 reaches it that much earlier than a plain register.
 
-The clock figures of run 7b are listed below. The insertion delay is the
+The clock figures of run 8 are listed below. The insertion delay is the
 latest arrival at any sink at SS, derates included, and the skew is the
 spread of those arrivals.
 
-.. table:: Clock figures of run 7b
+.. table:: Clock figures of run 8
 
    ==========================================  ==========  ==========
-   Figure                                      Limit       Run 7b
+   Figure                                      Limit       Run 8
    ==========================================  ==========  ==========
-   Insertion delay at SS, own clock report     350 ps      310.9 ps
-   Skew at SS, own clock report                80 ps       73.0 ps
-   Mean arrival at the registers, sign-off                 256.2 ps
+   Insertion delay at SS, own clock report     350 ps      289.2 ps
+   Skew at SS, own clock report                80 ps       47.5 ps
+   Mean arrival at the registers, sign-off                 239.6 ps
    ==========================================  ==========  ==========
 
 Both reports read extracted parasitics. The README gives the same
@@ -354,33 +359,41 @@ measured figure of each for the release run.
 
 The latency is the ``latency_clocks`` figure of the testbench.
 
-13.1 Datasheet of run 7b
-------------------------
+13.1 Datasheet of run 8
+-----------------------
 
-The figures below were measured on run 7b, the routed database of run 7
-(RTL and flow of commit f52d6f9) with the ECO stage, views and sign-off
-of commit 00914f9. Clock figures at TT and FF are the sign-off's mean
-arrivals at the port registers. The macro is not signed off (README).
+The figures below were measured on run 8, rebuilt from synthesis with
+the RTL of commit a7eb127, the layout flow of commit 7b751bd and the
+sign-off of commit e0188e6. Clock figures at TT and FF are the sign-off's
+mean arrivals at the registers. Port slack is the flat routed netlist's
+under the port budgets of the specification, section 6.2, the worst
+port of each interface.
 
-.. table:: Measured figures, run 7b
+.. table:: Measured figures, run 8
 
    ==============================================  ===============================
-   Item                                            Run 7b
+   Item                                            Run 8
    ==============================================  ===============================
    Latency, port to port, both branches            53 clocks in every bench run
-   Clock insertion delay at SS, own report         310.9 ps (extracted)
-   Clock skew at SS, own report                    73.0 ps
-   Clock mean arrival at SS, TT, FF (sign-off)     256.2 ps, 194.8 ps, 162.2 ps
-   Clock skew at SS (sign-off), clock slew         60.7 ps, 89.4 ps at TT (open)
-   Setup slack at SS, func                         +7.3 ps
-   Input setup and hold slack at SS                +61.4 ps, +12.2 ps
-   Output setup and hold slack at SS               +176.1 ps, +90.7 ps
-   Hold slack at FF, TT, SS                        +5.8 ps, +11.7 ps, +12.2 ps
-   Power at TT on the workload                     108.4 mW, 49.5 mW in SRAMs
+   Clock insertion delay at SS, own report         289.2 ps (extracted)
+   Clock skew at SS, own report                    47.5 ps
+   Clock mean arrival at SS, TT, FF (sign-off)     239.6 ps, 182.3 ps, 152.4 ps
+   Clock skew at SS (sign-off), clock slew at TT   31.9 ps, 26.3 ps
+   Setup slack at SS, func                         +0.7 ps
+   Hold slack at FF, TT, SS                        +3.3 ps, +8.9 ps, +16.8 ps
+   Port slack at SS, setup and hold                tx inputs +55.7 ps, +53.0 ps;
+                                                   configuration inputs +82.6 ps,
+                                                   +30.5 ps; tx outputs +180.9 ps,
+                                                   +91.0 ps; configuration outputs
+                                                   +215.4 ps, +138.9 ps
+   Port hold slack at FF                           +8.0 ps (configuration inputs),
+                                                   +14.5 ps (tx inputs)
+   Power at TT on the workload                     107.6 mW, 49.5 mW in SRAMs
    Static IR drop at TT, VDD and VSS               1.04%, 1.03%
    Liberty views against flat port slack           0 of 204 ports outside 10 ps
-                                                   at SS, TT and FF
-   Cells after synthesis, routed                   97,843, 107,120 and 8 SRAMs
+                                                   at SS, TT and FF (largest 6.1 ps)
+   Cells after synthesis, routed                   97,821, 106,513 and 8 SRAMs
+   Threshold flavours, routed cells                10.4% SLVT, 4.4% RVT, 85.2% LVT
    Die, pin grid                                   189.972 × 135.0 µm, 87 slots
                                                    at 1.472 µm on east and west
    ==============================================  ===============================

@@ -505,7 +505,8 @@ The two survivors are listed below. The draws on the RTL with the decoded
 flush arbiter add survivors in that arbiter, listed after them. Run 7
 (commit f52d6f9) caught 28 of 30 and 18 of 20. The RTL of commit a7eb127
 caught 27 of 30 (90.0 %) and 18 of 20 (90.0 %) in a trial of the
-continuous-integration run, with one survivor more.
+continuous-integration run, with one survivor more, and the same in the
+sign-off of run 8.
 
 .. table:: Surviving mutants
 

@@ -157,7 +157,50 @@ target.
    [WARNING RSZ-0062] Unable to repair all setup violations.
    eco: 0 hold swaps
 
-3 Buffer ECO with incremental routing (trial)
+3 Sign-off
+==========
+
+``make signoff RECORD=1 RELEASE=1`` built the views and ran the own
+checks, which all passed. Its call of the sign-off command asked for the
+record and the release bars at once, which the command refuses, so that
+call ran no check. ``flow/signoff.sh`` now refuses the pair itself.
+``signoff run signoff/cfr.toml --record`` then ran alone on the same
+build folder, at 14 jobs for 31 minutes, with the empty pending list of
+commit e0188e6. It read SIGNOFF PASS with 28 checks passed and six with
+nothing to judge, and renewed ``runs/signoff.csv``. The latency check,
+which reads its report, passed (53 clocks in every run).
+
+::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   PASS  clocks       10 of 10 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS cfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Sign-off of run 7b against run 8
+
+   ==========================  ==========================  ==========================
+   Figure                      Run 7b                      Run 8
+   ==========================  ==========================  ==========================
+   Verdict                     OPEN (clocks, rtl)          PASS
+   Setup at SS, func           +7.3 ps                     +0.7 ps
+   Hold at FF, TT, SS          +5.8, +11.7, +12.2 ps       +3.3, +8.9, +16.8 ps
+   Clock slew at TT            89.4 ps (limit 60)          26.3 ps
+   Clock skew at SS            60.7 ps                     31.9 ps
+   Mean clock arrival at SS    256.2 ps                    239.6 ps
+   rtl                         748 registers differ        every register paired
+   Power at TT                 108.4 mW                    107.6 mW
+   IR drop, VDD and VSS        1.04%, 1.03%                1.04%, 1.03%
+   Routed cells, SLVT share    107,120, 10.8%              106,513, 10.4%
+   ==========================  ==========================  ==========================
+
+The ``rtl`` check paired every register and proved all but 835 of 40,989
+compare points, which rest on 20,000 random cycles. The mutant draw on
+this RTL caught 27 of 30 and 18 of 20, with the five survivors of the
+verification plan, section 8.
+
+4 Buffer ECO with incremental routing (trial)
 =============================================
 
 The ECO stage of the flow swaps threshold flavours only and leaves the

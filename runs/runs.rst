@@ -32,6 +32,9 @@ identical DEF.
    7      f28957d  extracted   −11.6      −0.032      +5.8       0         0      107,120    n/a
    7      ec2eb63  sign-off    +7.3 ⁴     0           +5.8 ⁴     0         0      107,120    14,311.2
    7b     71012b5  sign-off    +7.3       0           +5.8       0         0      107,120    14,311.2
+   8      7b751bd  global rt.  +19.9      0           +10.0      0         n/a    n/a        15,625 ³
+   8      7b751bd  extracted   +0.7       0           +3.3       0         0      106,513    n/a
+   8      e0188e6  sign-off    +0.7       0           +3.3       0         0      106,513    14,284.9
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -50,11 +53,16 @@ Run 7b is run 7's routed database with the ECO stage, fill, GDS, views
 and sign-off run again after the fix of commit 00914f9. Its sign-off read
 SIGNOFF OPEN, with ``clocks`` and ``rtl`` open.
 
+Run 8 rebuilt the macro from synthesis with the RTL of commit a7eb127,
+the leaf buffers of the clock tree moved onto their registers and the
+fitted wire RC before routing. Its estimates use the fitted values, the
+earlier runs' the platform's. Its sign-off read SIGNOFF PASS.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
-``run6_route_signoff.rst``, ``run6_rc_correlation.rst`` and
-``run7_route_signoff.rst``. The sign-off
+``run6_route_signoff.rst``, ``run6_rc_correlation.rst``,
+``run7_route_signoff.rst`` and ``run8_route_signoff.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

@@ -15,73 +15,79 @@ Per-branch meters, a 128-bin power histogram in a 128 × 64 SRAM and a
 packet-based configuration lane complete the macro. The chip arrays 16
 instances in a column.
 
-![Placed cells by unit](runs/run7_units.png)
+![Placed cells by unit](runs/run8_units.png)
 
-The picture shows the placed cells of run 7 coloured by unit, branch 0 in
+The picture shows the placed cells of run 8 coloured by unit, branch 0 in
 the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: not signed off.** The last whole sign-off, of run 7b, read
-SIGNOFF OPEN: 26 checks passed, setup and hold among them, and two stay
-open in `signoff/pending`. The clock slew at TT is 89.4 ps at 70 pins of
-one gated leaf net of a histogram, over its 60 ps limit, and `rtl` could
-not pair two registers that synthesis merged in the histogram's flush
-arbiter. The RTL of commit a7eb127 removes that pair and passed the `rtl`
-check on its placed netlist in a trial, but has not been laid out. The
-layout figures below therefore come from the RTL of commit f52d6f9. The
+**Status: signed off.** The whole sign-off of run 8 (`make signoff` and
+then the sign-off command with `--record` on the same database) read
+SIGNOFF PASS: 28 checks passed, 6 had nothing to judge, and
+`signoff/pending` is empty. Every own check of `make signoff` passed. The
 die is 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed
 at RTL freeze (specification, section 5.7). The RTL changed after the
 freeze only in the histogram's flush arbiter, for the worst setup path of
 runs 5 and 6 and then for the `rtl` check. Release 1.0 has not been
-made, because its sign-off may leave nothing open.
+made at this commit.
 
 ## Targets and results
 
-The figures come from run 7b. Run 7 rebuilt the macro from synthesis in
-an empty build folder with the RTL and flow of commit f52d6f9, and its
-sign-off read SIGNOFF FAIL on `routing`, `drc` and `lvs`, because the ECO
-stage saved the database after an extraction that dropped the router's
-patch shapes. Run 7b reran the fixed ECO stage (commit 00914f9), fill,
-GDS, views and `make signoff RECORD=1` on run 7's routed database at
-commit 71012b5, and `runs/signoff.csv` holds its figures. See
-`runs/run7_route_signoff.rst`. Runs are numbered as in `runs/runs.rst`.
+The figures come from run 8, which rebuilt the macro from synthesis in an
+empty build folder with the RTL of commit a7eb127. Synthesis through
+placement ran at commit bf6ddbe and the rest of `make signoff` at commit
+7b751bd, whose changes left every input of the placement stages as it
+was. That call asked for the record and the release bars together, which
+the sign-off command refuses (SIGNOFF ERROR), so the own checks ran but
+the sign-off did not. `signoff run signoff/cfr.toml --record` then ran
+alone on the same database, with the empty pending list of commit
+e0188e6, and read SIGNOFF PASS. `runs/signoff.csv` holds its figures.
+See `runs/run8_route_signoff.rst`. Runs are numbered as in
+`runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 7b, `bench` |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 7b, `bench`, all 12 runs |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 7b, `bench`, `gatesim` |
-| Line and branch coverage | ≥ 90% | passed (3 of 3 items) | run 7b, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 28 of 30 (93.3%, 2 more equivalent), 18 of 20 (90%, 3 more equivalent; 2 survivors in the decoded arbiter) | run 7b, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | +7.3 ps in func (−11.6 ps before the ECO's nine threshold swaps); shift +4.09 ns | run 7b, `slack` |
-| Hold, extracted | ≥ 0 | +5.8 ps at FF, +11.7 ps at TT, +12.2 ps at SS | run 7b, `slack` |
-| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 7b, `electrical` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 310.9 ps, 73.0 ps (own report, extracted); sign-off: mean arrival 256.2 ps, skew 60.7 ps; clock slew 89.4 ps at TT over its 60 ps limit at 70 pins of one gated leaf net (open) | run 7b, `make report`, `clocks` |
-| SLVT share | ≤ 25% of cells | 10.8% of 107,120 routed cells (5.0% RVT, 84.2% LVT) | run 7b, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (62.4% routed, with the clock tree and repair) | run 7b |
-| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 7b |
-| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 7b, `goals`, floorplan check |
-| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, `routing` and `drc` pass (run 7 failed them on the ECO's rewritten wires) | run 7b |
-| RTL against the final netlist | match | 748 of 13,433 registers differ, 89 RTL registers without a partner (open); the RTL of a7eb127 passed on its placed netlist (trial, not laid out) | run 7b, `rtl` |
-| LVS | clean | passes (run 7: 12 wires of the database missing from the GDS, from the same rewrite) | run 7b, `lvs` |
-| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 7b, `ir` |
-| Power, workload run | reported | 108.4 mW at TT (49.5 mW of it in the SRAMs, 18.1 mW in the clock) | run 7b, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 97,843 synthesised (79,094 without buffers and inverters), 107,120 routed, 8 SRAMs | run 7b |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 4.6 / 5.2 ps (SS), 2.6 / 3.0 ps (TT), 1.2 / 1.6 ps (FF), setup / hold | run 7b, `flow/check_models.py` |
+| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 8, `bench` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 8, `bench`, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 8, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 8, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 8, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | +0.7 ps in func, before and after the ECO's ten threshold swaps; shift +4.17 ns | run 8, `slack` |
+| Hold, extracted | ≥ 0 | +3.3 ps at FF, +8.9 ps at TT, +16.8 ps at SS | run 8, `slack` |
+| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 8, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 8, `make report`, `clocks` |
+| SLVT share | ≤ 25% of cells | 10.4% of 106,513 routed cells (4.4% RVT, 85.2% LVT) | run 8, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (62.3% routed, with the clock tree and repair) | run 8 |
+| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 8 |
+| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 8, `goals`, floorplan check |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, `routing` and `drc` pass | run 8 |
+| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 8, `rtl` |
+| LVS | clean | passes | run 8, `lvs` |
+| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 8, `ir` |
+| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 8, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,513 routed, 8 SRAMs | run 8 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.3 / 6.1 ps (SS), 1.3 / 1.4 ps (TT), 1.6 / 1.9 ps (FF), setup / hold | run 8, `flow/check_models.py` |
 
-Setup closed in run 7. The decoded arbiter took the histogram's paths
-from −17.5 ps (run 6) to −11.6 ps once extracted, and the ECO's nine
-threshold swaps to +7.3 ps, which the sign-offs of runs 7 and 7b
-confirmed. The Liberty
-views now carry port arcs measured on the flat macro, and the model check
-passes at SS, TT and FF (integration notes, section 2.1). Of the own
-checks of `make signoff`, `scan_sim` (16 chains of 843 and 844 flops),
-`reset_sim`, `size`, `floorplan`, `clock_tree`, `latency` and
-`liberty_models` passed in both runs. The fitted RC values of
-`runs/run6_rc_correlation.rst` are not yet used by the flow. Two new
-control mutants in the decoded arbiter survive (see the verification
-plan, section 8).
+Setup closed before the ECO for the first time. The fitted wire RC of
+`runs/run6_rc_correlation.rst`, now used for every estimate before
+routing, took the gap between global route and extraction from 28.6 ps
+(run 7) to 19.2 ps, and the routed macro read +0.7 ps extracted. The worst
+path lies in the branch 0 histogram's grant logic, all in SLVT, so the
+ECO's threshold swaps could not add margin there. The clock slew miss of
+run 7 came from leaf buffers that the tree builder left across the
+histogram SRAMs from their registers. The flow now moves such leaves back
+onto their registers, and run 8 read 26.3 ps of clock slew at TT, 289.2
+ps of insertion delay and 47.5 ps of skew at SS. The Liberty views carry
+port arcs measured on the flat macro (integration notes, section 2.1).
+Of the own checks of `make signoff`, `scan_sim` (16 chains of 843 and 844
+flops), `reset_sim`, `size`, `floorplan`, `clock_tree`, `latency` and
+`liberty_models` passed.
+
+A buffer ECO with an incremental route was tried on run 7b's database
+and is not in the flow: its detailed route stopped with DRT-0300 after
+reaching one short (`runs/run8_route_signoff.rst`, section 3). The ECO
+stage therefore swaps threshold flavours only.
 
 The cell count is well above the plan's estimate. The specification,
 section 7, counts the cells of each unit against the plan and gives why
@@ -106,8 +112,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit a7eb127 with an empty HOME passed in
-27 minutes.
+`.ci/run` on a clean clone of commit 7b751bd with an empty HOME passed in
+29 minutes.
 
 | Command | What it does |
 |---|---|
@@ -123,7 +129,7 @@ global placement, legalisation with the placement checks), then
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`; the own checks run beside the sign-off command; about 6 hours from a clean checkout at 8 threads (run 7), most of it detailed routing and repair |
+| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; about 6.5 hours from a clean checkout at 8 threads (run 8), most of it detailed routing and repair |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
