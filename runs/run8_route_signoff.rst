@@ -195,6 +195,17 @@ which reads its report, passed (53 clocks in every run).
    Routed cells, SLVT share    107,120, 10.8%              106,513, 10.4%
    ==========================  ==========================  ==========================
 
+``signoff run signoff/cfr.toml --release`` then ran on the same build
+folder with the record of commit bcf4f0b, at 14 jobs for 33 minutes
+beside a trial of the continuous-integration run. It read SIGNOFF PASS
+with 29 checks passed, among them ``record`` (17 of 17 figures as
+recorded). This is release 1.0.
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The ``rtl`` check paired every register and proved all but 835 of 40,989
 compare points, which rest on 20,000 random cycles. The mutant draw on
 this RTL caught 27 of 30 and 18 of 20, with the five survivors of the

@@ -56,7 +56,8 @@ SIGNOFF OPEN, with ``clocks`` and ``rtl`` open.
 Run 8 rebuilt the macro from synthesis with the RTL of commit a7eb127,
 the leaf buffers of the clock tree moved onto their registers and the
 fitted wire RC before routing. Its estimates use the fitted values, the
-earlier runs' the platform's. Its sign-off read SIGNOFF PASS.
+earlier runs' the platform's. Its sign-off read SIGNOFF PASS, and so did
+the release run on the same database (release 1.0).
 
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,

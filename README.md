@@ -29,8 +29,13 @@ SIGNOFF PASS: 28 checks passed, 6 had nothing to judge, and
 die is 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed
 at RTL freeze (specification, section 5.7). The RTL changed after the
 freeze only in the histogram's flush arbiter, for the worst setup path of
-runs 5 and 6 and then for the `rtl` check. Release 1.0 has not been
-made at this commit.
+runs 5 and 6 and then for the `rtl` check.
+
+**Release 1.0** is this state of the repository. `signoff run
+signoff/cfr.toml --release` on run 8's final database read SIGNOFF PASS:
+29 checks passed, among them the comparison of 17 figures with the
+record of commit bcf4f0b, and 5 had nothing to judge. Every figure below
+comes from run 8 (layout flow of commit 7b751bd, RTL of commit a7eb127).
 
 ## Targets and results
 
@@ -86,7 +91,7 @@ flops), `reset_sim`, `size`, `floorplan`, `clock_tree`, `latency` and
 
 A buffer ECO with an incremental route was tried on run 7b's database
 and is not in the flow: its detailed route stopped with DRT-0300 after
-reaching one short (`runs/run8_route_signoff.rst`, section 3). The ECO
+reaching one short (`runs/run8_route_signoff.rst`, section 4). The ECO
 stage therefore swaps threshold flavours only.
 
 The cell count is well above the plan's estimate. The specification,
@@ -112,8 +117,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit 7b751bd with an empty HOME passed in
-29 minutes.
+`.ci/run` on a clean clone of commit bcf4f0b with an empty HOME passed in
+43 minutes, beside the release run (29 minutes alone, at commit 7b751bd).
 
 | Command | What it does |
 |---|---|
