@@ -45,7 +45,9 @@ fi
 check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record $release; true" &
 
 # Own checks beside it
-check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final" &
+# The shift of the final netlist takes about nine minutes alone and ran
+# past ten on a loaded machine in run 9, so it gets 30 minutes
+check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final" --timeout 1800 &
 check reset_sim   tests/reset/run_reset.sh "$build/reset"
 check size        env CFR_STAGE=6_final CFR_BUILD="$build/flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
                     openroad -no_init -no_splash -exit flow/report_size.tcl
@@ -55,8 +57,9 @@ check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
 check liberty_models $python flow/check_models.py --views "$build/flow/views" --spef "$build/flow/6_final.spef" --out "$build/models"
 wait
 
-# Only SIGNOFF PASS, the last line of the command's output, passes
-tail -n 1 "$logs/signoff.log" | grep -qx 'SIGNOFF PASS' || echo FAIL > "$logs/signoff.status"
+# Only a last line that opens with the verdict SIGNOFF PASS passes. The
+# command now follows the verdict with the level and the counts.
+tail -n 1 "$logs/signoff.log" | grep -qE '^SIGNOFF PASS( |$)' || echo FAIL > "$logs/signoff.status"
 
 # The latency check reads the sign-off report
 check latency     $python flow/bench_latency.py "$out/report.json"
