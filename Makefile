@@ -24,7 +24,7 @@ TIME         := /usr/bin/time -f "%e s, %M kB"
 FLOW_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON       := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl constraints/cfr_func.sdc
 
-.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts groute route eco fill gds report clean FORCE
+.PHONY: all synth floorplan pins pdn scan gplace repair place check ci-place ci-check cts groute route eco eco-route fill gds report clean FORCE
 all: check
 
 # ==================================================================
@@ -153,12 +153,20 @@ $(BUILD)/5_3_route.odb: $(STAMPS)/droute
 	$(call stage,droute,flow/droute.tcl)
 route: $(BUILD)/5_3_route.odb
 
-# Repair on extracted parasitics, then incremental route and fill
+# Threshold swaps on extracted parasitics
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(COMMON),$(BUILD)/5_3_route.odb))
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco
 	$(call stage,eco,flow/eco.tcl)
 	$(call stage,eco_apply,flow/eco_apply.tcl)
 eco: $(BUILD)/5_4_eco.odb
+
+# Buffers, resizing and an incremental route where the swaps leave a
+# miss or less than 5 ps of setup margin. On trial: the final database
+# is still made from 5_4_eco.
+$(eval $(call stamp,eco_route,flow/eco_route.tcl $(COMMON),$(BUILD)/5_4_eco.odb))
+$(BUILD)/5_5_eco_route.odb: $(STAMPS)/eco_route
+	$(call stage,eco_route,flow/eco_route.tcl)
+eco-route: $(BUILD)/5_5_eco_route.odb
 
 $(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_4_eco.odb))
 $(BUILD)/6_final.odb: $(STAMPS)/final
