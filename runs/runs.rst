@@ -35,6 +35,8 @@ identical DEF.
    8      7b751bd  global rt.  +19.9      0           +10.0      0         n/a    n/a        15,625 ³
    8      7b751bd  extracted   +0.7       0           +3.3       0         0      106,513    n/a
    8      e0188e6  sign-off    +0.7       0           +3.3       0         0      106,513    14,284.9
+   9      d53ca76  global rt.  +19.9      0           +10.0      0         n/a    n/a        15,625 ³
+   9      d53ca76  sign-off    +0.7       0           +3.3       0         0      106,513    14,284.9
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -59,11 +61,19 @@ fitted wire RC before routing. Its estimates use the fitted values, the
 earlier runs' the platform's. Its sign-off read SIGNOFF PASS, and so did
 the release run on the same database (release 1.0).
 
+Run 9 rebuilt the macro with one ``make signoff RECORD=1`` in a clean
+clone of commit d53ca76 with an empty build folder, and repeated run 8's
+figures exactly. Its sign-off command read SIGNOFF PASS. Two own checks
+failed in ``flow/signoff.sh`` itself, and the sign-off step was run again
+at commit 73b97f6 on the same build folder. A buffer ECO trial on its
+swapped database was stopped in its detailed route.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
 ``run6_route_signoff.rst``, ``run6_rc_correlation.rst``,
-``run7_route_signoff.rst`` and ``run8_route_signoff.rst``. The sign-off
+``run7_route_signoff.rst``, ``run8_route_signoff.rst`` and
+``run9_confirmation.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

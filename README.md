@@ -22,10 +22,15 @@ the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: signed off.** The whole sign-off of run 8 (`make signoff` and
-then the sign-off command with `--record` on the same database) read
+**Status: signed off.** Run 9, one `make signoff RECORD=1` in a clean
+clone of commit d53ca76 with an empty build folder, rebuilt the macro
+from synthesis and repeated run 8 exactly. The sign-off command read
 SIGNOFF PASS: 28 checks passed, 6 had nothing to judge, and
-`signoff/pending` is empty. Every own check of `make signoff` passed. The
+`signoff/pending` is empty. Two own checks of that call failed in
+`flow/signoff.sh` itself, not in the design, and commit 73b97f6 fixed
+them (section 1 of `runs/run9_confirmation.rst`). `make signoff RECORD=1`
+at that commit on the same build folder, where the content stamps held
+every database, read SIGNOFF PASS again with every own check passed. The
 die is 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed
 at RTL freeze (specification, section 5.7). The RTL changed after the
 freeze only in the histogram's flush arbiter, for the worst setup path of
@@ -35,44 +40,41 @@ runs 5 and 6 and then for the `rtl` check.
 signoff/cfr.toml --release` on run 8's final database read SIGNOFF PASS:
 29 checks passed, among them the comparison of 17 figures with the
 record of commit bcf4f0b, and 5 had nothing to judge. Every figure below
-comes from run 8 (layout flow of commit 7b751bd, RTL of commit a7eb127).
+comes from run 9 (commit d53ca76, RTL of commit a7eb127), whose figures
+equal run 8's.
 
 ## Targets and results
 
-The figures come from run 8, which rebuilt the macro from synthesis in an
-empty build folder with the RTL of commit a7eb127. Synthesis through
-placement ran at commit bf6ddbe and the rest of `make signoff` at commit
-7b751bd, whose changes left every input of the placement stages as it
-was. That call asked for the record and the release bars together, which
-the sign-off command refuses (SIGNOFF ERROR), so the own checks ran but
-the sign-off did not. `signoff run signoff/cfr.toml --record` then ran
-alone on the same database, with the empty pending list of commit
-e0188e6, and read SIGNOFF PASS. `runs/signoff.csv` holds its figures.
-See `runs/run8_route_signoff.rst`. Runs are numbered as in
-`runs/runs.rst`.
+The figures come from run 9, which rebuilt the macro from synthesis with
+one `make signoff RECORD=1 SIGNOFF_JOBS=14` in a clean clone of commit
+d53ca76, with an empty build folder and an empty HOME, in 5 hours and 5
+minutes. Its sign-off figures equal those of run 8 (commits bf6ddbe and
+7b751bd, sign-off at e0188e6) to the last digit, and `runs/signoff.csv`
+came out unchanged. See `runs/run9_confirmation.rst` and
+`runs/run8_route_signoff.rst`. Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 8, `bench` |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 8, `bench`, all 12 runs |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 8, `bench`, `gatesim` |
-| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 8, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 8, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | +0.7 ps in func, before and after the ECO's ten threshold swaps; shift +4.17 ns | run 8, `slack` |
-| Hold, extracted | ≥ 0 | +3.3 ps at FF, +8.9 ps at TT, +16.8 ps at SS | run 8, `slack` |
-| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 8, `electrical` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 8, `make report`, `clocks` |
-| SLVT share | ≤ 25% of cells | 10.4% of 106,513 routed cells (4.4% RVT, 85.2% LVT) | run 8, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (62.3% routed, with the clock tree and repair) | run 8 |
-| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 8 |
-| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 8, `goals`, floorplan check |
-| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, `routing` and `drc` pass | run 8 |
-| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 8, `rtl` |
-| LVS | clean | passes | run 8, `lvs` |
-| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 8, `ir` |
-| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 8, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,513 routed, 8 SRAMs | run 8 |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.3 / 6.1 ps (SS), 1.3 / 1.4 ps (TT), 1.6 / 1.9 ps (FF), setup / hold | run 8, `flow/check_models.py` |
+| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 9, `bench` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 9, `bench`, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 9, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 9, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 9, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | +0.7 ps in func, before and after the ECO's ten threshold swaps; shift +4.17 ns | run 9, `slack` |
+| Hold, extracted | ≥ 0 | +3.3 ps at FF, +8.9 ps at TT, +16.8 ps at SS | run 9, `slack` |
+| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 9, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 9, `make report`, `clocks` |
+| SLVT share | ≤ 25% of cells | 10.4% of 106,513 routed cells (4.4% RVT, 85.2% LVT) | run 9, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (62.3% routed, with the clock tree and repair) | run 9 |
+| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 9 |
+| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 9, `goals`, floorplan check |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, `routing` and `drc` pass | run 9 |
+| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 9, `rtl` |
+| LVS | clean | passes | run 9, `lvs` |
+| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 9, `ir` |
+| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 9, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,513 routed, 8 SRAMs | run 9 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.3 / 6.1 ps (SS), 1.3 / 1.4 ps (TT), 1.6 / 1.9 ps (FF), setup / hold | run 9, `flow/check_models.py` |
 
 Setup closed before the ECO for the first time. The fitted wire RC of
 `runs/run6_rc_correlation.rst`, now used for every estimate before
@@ -85,14 +87,18 @@ histogram SRAMs from their registers. The flow now moves such leaves back
 onto their registers, and run 8 read 26.3 ps of clock slew at TT, 289.2
 ps of insertion delay and 47.5 ps of skew at SS. The Liberty views carry
 port arcs measured on the flat macro (integration notes, section 2.1).
-Of the own checks of `make signoff`, `scan_sim` (16 chains of 843 and 844
-flops), `reset_sim`, `size`, `floorplan`, `clock_tree`, `latency` and
-`liberty_models` passed.
+In that second call every own check of `make signoff` passed:
+`scan_sim` (16 chains of 843 and 844 flops, 574 s), `reset_sim`, `size`,
+`floorplan`, `clock_tree`, `latency` and `liberty_models`.
 
-A buffer ECO with an incremental route was tried on run 7b's database
-and is not in the flow: its detailed route stopped with DRT-0300 after
-reaching one short (`runs/run8_route_signoff.rst`, section 4). The ECO
-stage therefore swaps threshold flavours only.
+The ECO stage of `make signoff` swaps threshold flavours only. A buffer
+ECO with an incremental route, `flow/eco_route.tcl` (`make eco-route`),
+is on trial and not yet part of `make signoff`. On run 9's database it
+found one pin swap that takes the worst setup path from +0.7 to +5.6 ps
+before extraction. Its detailed route kept the existing wires, but no
+trial has finished yet: the last one was stopped at 70% of the first
+iteration by a memory guard, at 32.6 GB (`runs/run9_confirmation.rst`,
+section 2).
 
 The cell count is well above the plan's estimate. The specification,
 section 7, counts the cells of each unit against the plan and gives why
@@ -126,6 +132,7 @@ global placement, legalisation with the placement checks), then
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
 | `make route` | flow through clock tree, global and detailed routing |
 | `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
+| `make eco-route` | on trial, not part of `make signoff`: buffers, resizing and pin swaps on the swapped database where setup at SS has less than 5 ps of margin or a hold, slew, capacitance or fanout limit is missed, then an incremental global and detailed route (`flow/eco_route.tcl`, `build/flow/5_5_eco_route.odb`) |
 | `make gds` | flow through the ECO stage, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
 | `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty (port arcs measured on the flat macro, `flow/model_arcs.tcl`) and SPEF at SS, TT and FF, the corners side by side (about 15 minutes) |
@@ -134,7 +141,7 @@ global placement, legalisation with the placement checks), then
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; about 6.5 hours from a clean checkout at 8 threads (run 8), most of it detailed routing and repair |
+| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 5 hours and 5 minutes from a clean checkout at 8 threads in run 9, most of it detailed routing and repair |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
