@@ -161,16 +161,16 @@ $(BUILD)/5_4_eco.odb: $(STAMPS)/eco
 eco: $(BUILD)/5_4_eco.odb
 
 # Buffers, resizing and an incremental route where the swaps leave a
-# miss or less than 5 ps of setup margin. On trial: the final database
-# is still made from 5_4_eco.
+# miss or less than 5 ps of setup margin. Otherwise 5_4_eco is passed
+# on unchanged.
 $(eval $(call stamp,eco_route,flow/eco_route.tcl $(COMMON),$(BUILD)/5_4_eco.odb))
 $(BUILD)/5_5_eco_route.odb: $(STAMPS)/eco_route
 	$(call stage,eco_route,flow/eco_route.tcl)
 eco-route: $(BUILD)/5_5_eco_route.odb
 
-$(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_4_eco.odb))
+$(eval $(call stamp,final,flow/final.tcl $(COMMON),$(BUILD)/5_5_eco_route.odb))
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call stage,final,flow/final.tcl,CFR_FINAL_INPUT=5_4_eco)
+	$(call stage,final,flow/final.tcl,CFR_FINAL_INPUT=5_5_eco_route)
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 fill: $(BUILD)/6_final.odb
 
@@ -253,8 +253,15 @@ ci:
 # database. It goes on past a failed check and fails at the end.
 # make signoff RECORD=1 also renews runs/signoff.csv. RELEASE=1 applies
 # the release bars, in a run of its own after the record.
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt views
-	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS)
+# The views are written beside the sign-off command, which reads none of
+# them; the own check of the views waits for them.
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt
+	@mkdir -p $(LOGS)
+	rm -f $(LOGS)/views.rc
+	( $(MAKE) --no-print-directory views > $(LOGS)/views.out 2>&1; echo $$? > $(LOGS)/views.rc ) & \
+	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) \
+	  SIGNOFF_VIEWS_RC=$(CURDIR)/$(LOGS)/views.rc flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS); \
+	rc=$$?; wait; cat $(LOGS)/views.out; exit $$rc
 
 # ==================================================================
 # Reset and scan simulations

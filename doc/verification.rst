@@ -580,9 +580,11 @@ values.
 ==========
 
 ``make signoff`` rebuilds the macro to GDS from the committed files, each
-stage only when the content of its inputs has changed, the ECO stage on
-the routed database included, writes the hand-off views and then runs
-``flow/signoff.sh``. That script runs ``signoff run signoff/cfr.toml``
+stage only when the content of its inputs has changed, both ECO stages
+on the routed database included (threshold swaps, then buffers and
+sizing with an incremental route, passed on only where its extraction
+reads no worse), and runs ``flow/signoff.sh`` while it writes the
+hand-off views beside it. That script runs ``signoff run signoff/cfr.toml``
 (modes func and shift, corners SS, TT and FF, extracted parasitics) and
 the project's own checks below, goes on past a failed check and fails at
 the end if any check failed. Only SIGNOFF PASS as the last line of the
@@ -604,7 +606,8 @@ and ``build/signoff/own/``.
    latency         bench latency, every run and branch                  one value, at most 60
    liberty_models  setup and hold slack of each Liberty view against    10 ps at every port
                    the flat routed netlist and its SPEF, every port,
-                   SS, TT and FF, mode func
+                   SS, TT and FF, mode func; waits for the views and
+                   fails if writing them failed
    ==============  ===================================================  ==========================
 
 The clock report takes the late arrival of the rising edge at each sink,

@@ -32,6 +32,7 @@ proc report_misses {title} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout}]
   puts [format "eco_route: %s, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
           $title $setup $hold $electrical]
+  set ::misses [list $setup $hold $electrical]
   return [expr {$setup < $setup_margin || $hold < 0 || $electrical > 0}]
 }
 
@@ -41,7 +42,9 @@ proc report_misses {title} {
 
 # Where the threshold swaps of eco_apply.tcl met timing with the setup
 # margin, the database is passed on unchanged, with no new wires.
-if {![report_misses "after the swaps"]} {
+set needed [report_misses "after the swaps"]
+lassign $misses setup_before hold_before electrical_before
+if {!$needed} {
   file copy -force $build/5_4_eco.odb $build/5_5_eco_route.odb
   puts "eco_route: no repair needed, 5_4_eco passed on"
 } else {
@@ -82,9 +85,28 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 
+# A net that the repair changes loses its extracted parasitics and is
+# estimated again from the global route. Without an estimate behind the
+# extraction it would count no wire at all (EST-0027). So every net
+# first gets the global route's estimate, and the extraction then
+# replaces it on every net.
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  read_spef -corner $corner $eco/after_$corner.spef
+}
+report_misses "extracted again, estimates behind"
+
 repair_design -max_wire_length 200
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Pin swaps are left out. A swap changes no wire length, but the nets
+# on the swapped pins lose their extraction for the estimate, whose
+# scatter (extracted over estimated wire capacitance 0.83 to 1.14 from
+# the 10th to the 90th percentile of the 3,114 nets of 5 fF and more on
+# run 9's database) exceeds what a swap gains. On run 9's database the repair
+# swapped the inputs of an OA211x2 whose net reads 7.6 fF estimated and
+# 10.0 fF extracted: +4.9 ps estimated, -5.7 ps once routed and
+# extracted.
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 report_misses "after repair, before routing"
@@ -238,4 +260,31 @@ puts "eco_route: detailed route left $drc_count violations"
 
 write_db $build/5_5_eco_route.odb
 if {$drc_count} { error "the ECO route left $drc_count violations" }
+
+# ==================================================================
+# Judged by extraction
+# ==================================================================
+
+# The repair judges its changes on estimates of the changed nets, which
+# a pin swap on run 9's database missed by 10.6 ps. The routed result
+# is therefore extracted as the report stage does it, and passed on only where it
+# keeps setup at least as good as before (or at the margin), hold at
+# least as good as before (or met), and no more slew, capacitance or
+# fanout misses. Otherwise 5_4_eco goes on unchanged. The extraction
+# drops the router's patches from the block, so it follows write_db.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $eco/route.spef
+}
+report_misses "routed and extracted"
+lassign $misses setup_after hold_after electrical_after
+if {$setup_after >= min($setup_before, $setup_margin) && $hold_after >= min($hold_before, 0)
+    && $electrical_after <= $electrical_before} {
+  puts "eco_route: the routed ECO is passed on"
+} else {
+  file copy -force $build/5_4_eco.odb $build/5_5_eco_route.odb
+  puts "eco_route: the routed ECO reads worse than 5_4_eco, which is passed on instead"
+}
 }

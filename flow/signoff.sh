@@ -54,7 +54,24 @@ check size        env CFR_STAGE=6_final CFR_BUILD="$build/flow" CFR_ROOT="$(pwd)
 check floorplan   $python flow/check_floorplan.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" \
                     --floorplan "$build/flow/2_floorplan.def" --placed "$build/flow/6_final.def"
 check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
-check liberty_models $python flow/check_models.py --views "$build/flow/views" --spef "$build/flow/6_final.spef" --out "$build/models"
+# With SIGNOFF_VIEWS_RC set, the views are being written beside this
+# script: the check waits up to an hour for their exit status, and fails
+# on any but 0
+views_rc=${SIGNOFF_VIEWS_RC:-}
+liberty_models() {
+  if [ -n "$views_rc" ]; then
+    waited=0
+    while [ ! -s "$views_rc" ]; do
+      if [ $waited -ge 3600 ]; then echo "signoff.sh: no views after an hour"; return 1; fi
+      sleep 10
+      waited=$((waited + 10))
+    done
+    status=$(cat "$views_rc")
+    if [ "$status" != 0 ]; then echo "signoff.sh: writing the views failed (exit $status)"; return 1; fi
+  fi
+  $python flow/check_models.py --views "$build/flow/views" --spef "$build/flow/6_final.spef" --out "$build/models"
+}
+check liberty_models liberty_models
 wait
 
 # Only a last line that opens with the verdict SIGNOFF PASS passes. The
