@@ -37,6 +37,8 @@ identical DEF.
    8      e0188e6  sign-off    +0.7       0           +3.3       0         0      106,513    14,284.9
    9      d53ca76  global rt.  +19.9      0           +10.0      0         n/a    n/a        15,625 ³
    9      d53ca76  sign-off    +0.7       0           +3.3       0         0      106,513    14,284.9
+   10a    e9ff7a6  extracted   −5.0       −0.005      +3.3       0         0      106,513    n/a
+   10b    31aa9ef  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -68,12 +70,20 @@ failed in ``flow/signoff.sh`` itself, and the sign-off step was run again
 at commit 73b97f6 on the same build folder. A buffer ECO trial on its
 swapped database was stopped in its detailed route.
 
+Run 10 ran the buffer ECO stage with its incremental route on run 9's
+swapped database, in a copy of run 9's build folder, so every stage
+before it is run 9's. Run 10a, the stage of commit e9ff7a6, finished its
+route, but its one pin swap read −5.0 ps once extracted. Run 10b, the
+stage of commit 31aa9ef, added three buffers and one upsize, read
++6.1 ps extracted, joined ``make signoff``, and the sign-off read SIGNOFF
+PASS with every own check passed.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
 ``run6_route_signoff.rst``, ``run6_rc_correlation.rst``,
-``run7_route_signoff.rst``, ``run8_route_signoff.rst`` and
-``run9_confirmation.rst``. The sign-off
+``run7_route_signoff.rst``, ``run8_route_signoff.rst``,
+``run9_confirmation.rst`` and ``run10_eco_route.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

@@ -1,16 +1,16 @@
 name,figure,value
 cfr,bench_latency_clocks,53
 cfr,bench_throughput_gsps,2.4576
-cfr,cell_area_um2,14284.9
+cfr,cell_area_um2,14285.2
 cfr,core_area_um2,24948.9
 cfr,die_area_um2,25646.2
 cfr,excepted_endpoints,0
 cfr,exceptions,1
-cfr,hold_slack_ns,0.003322
+cfr,hold_slack_ns,0.003329
 cfr,latency_spread_clocks,0
 cfr,period_ns,0.8138
 cfr,power_mw,107.562
-cfr,setup_slack_ns,0.000725
+cfr,setup_slack_ns,0.006124
 cfr,synth_cells,97821
 cfr,timed_endpoints,68479
-cfr,wire_length_um,484758
+cfr,wire_length_um,484763

@@ -22,59 +22,60 @@ the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: signed off.** Run 9, one `make signoff RECORD=1` in a clean
-clone of commit d53ca76 with an empty build folder, rebuilt the macro
-from synthesis and repeated run 8 exactly. The sign-off command read
-SIGNOFF PASS: 28 checks passed, 6 had nothing to judge, and
-`signoff/pending` is empty. Two own checks of that call failed in
-`flow/signoff.sh` itself, not in the design, and commit 73b97f6 fixed
-them (section 1 of `runs/run9_confirmation.rst`). `make signoff RECORD=1`
-at that commit on the same build folder, where the content stamps held
-every database, read SIGNOFF PASS again with every own check passed. The
-die is 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed
-at RTL freeze (specification, section 5.7). The RTL changed after the
-freeze only in the histogram's flush arbiter, for the worst setup path of
-runs 5 and 6 and then for the `rtl` check.
+**Status: signed off.** Run 10b, the sign-off of run 9's rebuild with
+the buffer ECO stage that now belongs to `make signoff`, read SIGNOFF
+PASS: 28 checks passed, 6 had nothing to judge, `signoff/pending` is
+empty, and every own check of `make signoff` passed. Run 9 had rebuilt
+the macro from synthesis with one `make signoff RECORD=1` in a clean
+clone of commit d53ca76 with an empty build folder, and repeated run 8
+exactly. Run 10 ran the new stage and the sign-off on a copy of run 9's
+build folder at the flow of commit 31aa9ef, so the stages before the
+ECO route are run 9's and were not rebuilt at that commit; a clean
+rebuild at 31aa9ef has not been run yet. The die is 189.972 × 135.0 µm
+(25,646.2 µm²), core 187.812 × 132.84 µm, fixed at RTL freeze
+(specification, section 5.7). The RTL changed after the freeze only in
+the histogram's flush arbiter, for the worst setup path of runs 5 and 6
+and then for the `rtl` check.
 
-**Release 1.0** is this state of the repository. `signoff run
-signoff/cfr.toml --release` on run 8's final database read SIGNOFF PASS:
-29 checks passed, among them the comparison of 17 figures with the
-record of commit bcf4f0b, and 5 had nothing to judge. Every figure below
-comes from run 9 (commit d53ca76, RTL of commit a7eb127), whose figures
-equal run 8's.
+**Release 1.0** is commit d53ca76. `signoff run signoff/cfr.toml
+--release` on run 8's final database read SIGNOFF PASS: 29 checks
+passed, among them the comparison of 17 figures with the record of
+commit bcf4f0b, and 5 had nothing to judge. The record in
+`runs/signoff.csv` now holds run 10b's figures.
 
 ## Targets and results
 
-The figures come from run 9, which rebuilt the macro from synthesis with
-one `make signoff RECORD=1 SIGNOFF_JOBS=14` in a clean clone of commit
+The figures come from run 10b (flow of commit 31aa9ef on run 9's
+databases, RTL of commit a7eb127), whose `make signoff RECORD=1
+SIGNOFF_JOBS=14` ran the buffer ECO stage, the final stages, the views
+and the sign-off. Every stage before the ECO route is run 9's, one
+`make signoff RECORD=1 SIGNOFF_JOBS=14` in a clean clone of commit
 d53ca76, with an empty build folder and an empty HOME, in 5 hours and 5
-minutes. Its sign-off figures equal those of run 8 (commits bf6ddbe and
-7b751bd, sign-off at e0188e6) to the last digit, and `runs/signoff.csv`
-came out unchanged. See `runs/run9_confirmation.rst` and
-`runs/run8_route_signoff.rst`. Runs are numbered as in `runs/runs.rst`.
+minutes. See `runs/run10_eco_route.rst` and `runs/run9_confirmation.rst`.
+Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 9, `bench` |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 9, `bench`, all 12 runs |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 9, `bench`, `gatesim` |
-| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 9, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 9, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | +0.7 ps in func, before and after the ECO's ten threshold swaps; shift +4.17 ns | run 9, `slack` |
-| Hold, extracted | ≥ 0 | +3.3 ps at FF, +8.9 ps at TT, +16.8 ps at SS | run 9, `slack` |
-| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 9, `electrical` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 9, `make report`, `clocks` |
-| SLVT share | ≤ 25% of cells | 10.4% of 106,513 routed cells (4.4% RVT, 85.2% LVT) | run 9, `flow/report_size.tcl` |
+| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 10b, `bench` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 10b, `bench`, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 10b, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 10b, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 10b, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | +6.1 ps in func after the buffer ECO (+0.7 ps before it, and before and after the ten threshold swaps); shift +4.17 ns | run 10b, `slack` |
+| Hold, extracted | ≥ 0 | +3.3 ps at FF, +9.0 ps at TT, +16.8 ps at SS | run 10b, `slack` |
+| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 10b, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 10b, `make report`, `clocks` |
+| SLVT share | ≤ 25% of cells | 10.4% of 106,516 routed cells (4.4% RVT, 85.2% LVT) | run 10b, `flow/report_size.tcl` |
 | Starting utilization | 54% | 54.0% (62.3% routed, with the clock tree and repair) | run 9 |
 | Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 9 |
 | Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 9, `goals`, floorplan check |
-| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations, `routing` and `drc` pass | run 9 |
-| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 9, `rtl` |
-| LVS | clean | passes | run 9, `lvs` |
-| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 9, `ir` |
-| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 9, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,513 routed, 8 SRAMs | run 9 |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.3 / 6.1 ps (SS), 1.3 / 1.4 ps (TT), 1.6 / 1.9 ps (FF), setup / hold | run 9, `flow/check_models.py` |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations (also after the ECO route), `routing` and `drc` pass | run 9, run 10b |
+| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 10b, `rtl` |
+| LVS | clean | passes | run 10b, `lvs` |
+| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 10b, `ir` |
+| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 10b, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,516 routed, 8 SRAMs | run 9, run 10b |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.5 / 6.3 ps (SS), 2.1 / 2.6 ps (TT), 1.4 / 1.7 ps (FF), setup / hold | run 10b, `flow/check_models.py` |
 
 Setup closed before the ECO for the first time. The fitted wire RC of
 `runs/run6_rc_correlation.rst`, now used for every estimate before
@@ -87,18 +88,21 @@ histogram SRAMs from their registers. The flow now moves such leaves back
 onto their registers, and run 8 read 26.3 ps of clock slew at TT, 289.2
 ps of insertion delay and 47.5 ps of skew at SS. The Liberty views carry
 port arcs measured on the flat macro (integration notes, section 2.1).
-In that second call every own check of `make signoff` passed:
-`scan_sim` (16 chains of 843 and 844 flops, 574 s), `reset_sim`, `size`,
-`floorplan`, `clock_tree`, `latency` and `liberty_models`.
+In run 10b every own check of `make signoff` passed: `scan_sim` (16
+chains of 843 and 844 flops, 681 s), `reset_sim`, `size`, `floorplan`,
+`clock_tree`, `latency` and `liberty_models`.
 
-The ECO stage of `make signoff` swaps threshold flavours only. A buffer
-ECO with an incremental route, `flow/eco_route.tcl` (`make eco-route`),
-is on trial and not yet part of `make signoff`. On run 9's database it
-found one pin swap that takes the worst setup path from +0.7 to +5.6 ps
-before extraction. Its detailed route kept the existing wires, but no
-trial has finished yet: the last one was stopped at 70% of the first
-iteration by a memory guard, at 32.6 GB (`runs/run9_confirmation.rst`,
-section 2).
+`make signoff` has two ECO stages on the routed database. The first
+swaps threshold flavours on extracted parasitics and leaves the wires.
+The second, `flow/eco_route.tcl`, runs where setup at SS has less than
+5 ps of margin or a hold, slew, capacitance or fanout limit is missed:
+buffering and sizing (no pin swaps) with the extraction on every
+unchanged net and the global route's estimate on changed ones, an
+incremental global and detailed route, and then its own extraction. It
+passes the routed database on only where that extraction reads no worse
+than before, and otherwise the swapped one. In run 10 it added three
+buffers and one upsize and took setup from +0.7 to +6.1 ps, in 50
+minutes at 36 GB (`runs/run10_eco_route.rst`).
 
 The cell count is well above the plan's estimate. The specification,
 section 7, counts the cells of each unit against the plan and gives why
@@ -132,8 +136,8 @@ global placement, legalisation with the placement checks), then
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
 | `make route` | flow through clock tree, global and detailed routing |
 | `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
-| `make eco-route` | on trial, not part of `make signoff`: buffers, resizing and pin swaps on the swapped database where setup at SS has less than 5 ps of margin or a hold, slew, capacitance or fanout limit is missed, then an incremental global and detailed route (`flow/eco_route.tcl`, `build/flow/5_5_eco_route.odb`) |
-| `make gds` | flow through the ECO stage, fill and GDS (`build/flow/6_final.gds`) |
+| `make eco-route` | buffers and sizing on the swapped database where setup at SS has less than 5 ps of margin or a hold, slew, capacitance or fanout limit is missed, an incremental global and detailed route, and an extraction that decides whether the routed result or the swapped database goes on (`flow/eco_route.tcl`, `build/flow/5_5_eco_route.odb`) |
+| `make gds` | flow through both ECO stages, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
 | `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty (port arcs measured on the flat macro, `flow/model_arcs.tcl`) and SPEF at SS, TT and FF, the corners side by side (about 15 minutes) |
 | `make check` | floorplan and scan check of the placed design |
@@ -141,7 +145,7 @@ global placement, legalisation with the placement checks), then
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, writes the views, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`); `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 5 hours and 5 minutes from a clean checkout at 8 threads in run 9, most of it detailed routing and repair |
+| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`), with the views written beside them; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 5 hours and 5 minutes from a clean checkout at 8 threads in run 9, before the second ECO stage joined it (50 minutes in run 10), most of it detailed routing and repair |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
