@@ -194,7 +194,18 @@ sign-off command read SIGNOFF PASS, and all eight own checks passed.
 wire length. The scan shift took 681 s beside the views and the
 sign-off command, inside its 30-minute time-out.
 
-5 Time
+5 Repeat
+========
+
+The stage of commit 31aa9ef ran a second time on a fresh copy of run
+9's ``5_4_eco.odb`` and its SPEFs, in a folder of its own, at the same
+thread counts (8, detailed route 12), alone on the machine. It made the
+same repair and took the same four router iterations (74, 8, 1 and 0
+violations), in 48.5 minutes at 35.9 GB. Its ``5_5_eco_route.odb`` is
+identical to run 10b's byte for byte, and so is its extracted SPEF but
+for the date line.
+
+6 Time
 ======
 
 The stage adds about 50 minutes to a rebuild, most of it three to four
