@@ -127,8 +127,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit bcf4f0b with an empty HOME passed in
-43 minutes, beside the release run (29 minutes alone, at commit 7b751bd).
+`.ci/run` on a clean clone of commit 796676f with an empty HOME passed in
+24 minutes, alone on the machine.
 
 | Command | What it does |
 |---|---|
