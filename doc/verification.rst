@@ -532,8 +532,8 @@ sign-off of run 8.
    load condition of the masks of branch 0     the arbiter picks bins in fixed priority.
    (control); a7eb127: ``!sweep_active``       Every take still flushes its bin, and reads
    stuck at 0 there, branch 1 (all modules)    forward amounts in flight, so no run sees
-                                               the order. Whether fixed priority can
-                                               starve a bin was not analysed
+                                               the order. No count is lost in any order,
+                                               as shown below
    ``take_accept`` inverted as the load        The masks load in the clocks without a
    condition of the masks of branch 1          grant and hold in those with one. The grant
    (control, both draws)                       order changes and nothing else, as above
@@ -542,9 +542,40 @@ sign-off of run 8.
                                                The grant order changes and nothing else
    ==========================================  ============================================
 
-A run that keeps many bins pending while readback takes the SRAM port
-would be needed to show the order, and none has been written. The
-mutants stay listed as survivors.
+The three arbiter mutants change only the order of the takes. Each still
+takes one ready bin whenever the take register is free, any bin is ready
+and no sweep runs, since the winning group always has a ready bin and
+its pick falls back to the first ready bin. A readback adds the SRAM
+word, the amount in flight, the pending count and the low counter of its
+bin, a sum that does not depend on the order of the flushes. The order
+could reach the ports only through a lost count, that is a pending count
+that wraps past 3. That cannot happen in any order that keeps the rule
+above, by the argument of the pending count bound (Martingale-CFR
+specification, section 3.9.1) with the round robin taken out:
+
+- Let bin b leave zero at edge e and not be taken before its count would
+  wrap. That needs three more carries, so the window W from e is at least
+  768 clocks and holds at least 768 increments of b. The other 127 bins
+  share at most H = W − 768 increments.
+- A take of bin c clears its pending count, so c is taken in the window
+  at most once for a count held at e and once for each of its carries in
+  the window. A bin's first carry can cost one increment, each further
+  one costs 256. The other bins are therefore taken at most
+  127 + min(127, H) + H / 256 ≤ 254 + H / 256 times.
+- Bin b is busy for at most 16 clocks after e and ready from then on, so
+  the take register stays full and every flush read is also a take. At
+  most one readback falls in any four clocks, so the W − 16 clocks hold
+  at least 3 (W − 16) / 4 − 1 free port clocks and at least
+  3 (W − 16) / 8 − 2 = 280 + 0.375 H takes, all of bins other than b.
+
+280 + 0.375 H exceeds 254 + H / 256 for every H ≥ 0, so b is taken before
+its count wraps, and no count is lost. No run at the ports can tell these
+mutants from the design, for any input that meets the conditions of the
+bound. This argument does not show that the pending count stays at 2 or
+below in another order: its own form of the count (a window of 512
+clocks) leaves the case H ≥ 91 open. The RTL asserts that bound, so a
+run that reached a count of 3 under a mutant would fail, but no such run
+is known or was searched for. The mutants stay listed as survivors.
 
 The threshold unit must be idle after its local reset whenever neither
 meter reports an interval end and no job is held or running. A job takes
