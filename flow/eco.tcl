@@ -2,6 +2,9 @@
 # eco.tcl : repair on extracted parasitics of the routed macro
 # ------------------------------------------------------------------
 
+# Hold is repaired at SS, TT and FF, the corners at which the sign-off
+# reads it
+set ::cfr_corners {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_3_route
@@ -26,10 +29,10 @@ define_process_corner -ext_model_index 0 X
 proc extract {tag} {
   global platform eco
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  foreach corner {ss ff} {
+  foreach corner $::cfr_corners {
     write_spef $eco/${tag}_$corner.spef
   }
-  foreach corner {ss ff} {
+  foreach corner $::cfr_corners {
     read_spef -corner $corner $eco/${tag}_$corner.spef
   }
 }
@@ -78,7 +81,7 @@ unset_case_analysis [get_ports scan_en]
 report_eco "after setup swaps"
 
 # ==================================================================
-# Hold swaps at FF
+# Hold swaps at SS, TT and FF
 # ==================================================================
 
 # repair_timing mends hold with buffers only, and buffers need new

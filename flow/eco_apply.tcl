@@ -2,6 +2,9 @@
 # eco_apply.tcl : threshold swaps of the ECO on the routed macro
 # ------------------------------------------------------------------
 
+# Hold is repaired at SS, TT and FF, the corners at which the sign-off
+# reads it
+set ::cfr_corners {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_3_route
@@ -44,10 +47,10 @@ write_db $build/5_4_eco.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {ss ff} {
+foreach corner $::cfr_corners {
   write_spef $eco/after_$corner.spef
 }
-foreach corner {ss ff} {
+foreach corner $::cfr_corners {
   read_spef -corner $corner $eco/after_$corner.spef
 }
 

@@ -2,6 +2,9 @@
 # eco_route.tcl : buffer ECO with incremental route
 # ------------------------------------------------------------------
 
+# Hold is repaired at SS, TT and FF, the corners at which the sign-off
+# reads it
+set ::cfr_corners {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_4_eco
@@ -11,7 +14,7 @@ set block [ord::get_db_block]
 set eco   $build/eco
 
 # Parasitics of the swapped database, as eco_apply.tcl wrote them
-foreach corner {ss ff} {
+foreach corner $::cfr_corners {
   read_spef -corner $corner $eco/after_$corner.spef
 }
 
@@ -91,7 +94,7 @@ global_route -start_incremental
 # first gets the global route's estimate, and the extraction then
 # replaces it on every net.
 estimate_parasitics -global_routing
-foreach corner {ss ff} {
+foreach corner $::cfr_corners {
   read_spef -corner $corner $eco/after_$corner.spef
 }
 report_misses "extracted again, estimates behind"
@@ -275,7 +278,7 @@ if {$drc_count} { error "the ECO route left $drc_count violations" }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco/route.spef
-foreach corner {ss ff} {
+foreach corner $::cfr_corners {
   read_spef -corner $corner $eco/route.spef
 }
 report_misses "routed and extracted"

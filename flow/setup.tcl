@@ -13,13 +13,19 @@ set_thread_count $threads
 # Corners
 # ==================================================================
 
-# SS 0.63 V 100 C for setup and hold, FF for hold. The SRAMs have
-# one typical view, loaded at both corners and derated in the SDC.
+# SS 0.63 V 100 C for setup and hold, FF for hold. The ECO stages on
+# the routed macro set ::cfr_corners to {ss tt ff} before sourcing this
+# file, so that their hold repair sees TT as well, where the sign-off
+# reads hold too. The SRAMs have one typical view, loaded at every
+# corner and derated in the SDC.
+if {![info exists ::cfr_corners]} {
+  set ::cfr_corners {ss ff}
+}
 source $platform/liberty_suppressions.tcl
-define_corners ss ff
+define_corners {*}$::cfr_corners
 
 foreach vt {L R SL} {
-  foreach corner {ss ff} {
+  foreach corner $::cfr_corners {
     set tag [string toupper $corner]
     foreach file [list \
       asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
@@ -33,8 +39,9 @@ foreach vt {L R SL} {
 }
 
 foreach sram {fakeram7_64x28 fakeram7_128x64} {
-  read_liberty -corner ss $platform/lib/NLDM/$sram.lib
-  read_liberty -corner ff $platform/lib/NLDM/$sram.lib
+  foreach corner $::cfr_corners {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
 }
 
 # ==================================================================

@@ -96,8 +96,9 @@ chains of 843 and 844 flops, 681 s), `reset_sim`, `size`, `floorplan`,
 swaps threshold flavours on extracted parasitics and leaves the wires.
 The second, `flow/eco_route.tcl`, runs where setup at SS has less than
 5 ps of margin or a hold, slew, capacitance or fanout limit is missed:
-buffering and sizing (no pin swaps) with the extraction on every
-unchanged net and the global route's estimate on changed ones, an
+buffering and sizing (no pin swaps, hold at SS, TT and FF with scan_en
+free) with the extraction on every unchanged net and the global route's
+estimate on changed ones, an
 incremental global and detailed route, and then its own extraction. It
 passes the routed database on only where that extraction reads no worse
 than before, and otherwise the swapped one. In run 10 it added three
@@ -135,7 +136,7 @@ global placement, legalisation with the placement checks), then
 | `make ci` | the continuous-integration run above |
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
 | `make route` | flow through clock tree, global and detailed routing |
-| `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
+| `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at SS, TT or FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
 | `make eco-route` | buffers and sizing on the swapped database where setup at SS has less than 5 ps of margin or a hold, slew, capacitance or fanout limit is missed, an incremental global and detailed route, and an extraction that decides whether the routed result or the swapped database goes on (`flow/eco_route.tcl`, `build/flow/5_5_eco_route.odb`) |
 | `make gds` | flow through both ECO stages, fill and GDS (`build/flow/6_final.gds`) |
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
