@@ -39,6 +39,7 @@ identical DEF.
    9      d53ca76  sign-off    +0.7       0           +3.3       0         0      106,513    14,284.9
    10a    e9ff7a6  extracted   −5.0       −0.005      +3.3       0         0      106,513    n/a
    10b    31aa9ef  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
+   11     1677a3c  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -77,6 +78,12 @@ route, but its one pin swap read −5.0 ps once extracted. Run 10b, the
 stage of commit 31aa9ef, added three buffers and one upsize, read
 +6.1 ps extracted, joined ``make signoff``, and the sign-off read SIGNOFF
 PASS with every own check passed.
+
+Run 11 rebuilt the macro with one ``make signoff RECORD=1`` in a clean
+clone of commit 1677a3c with an empty build folder, both ECO stages
+included, in 4 hours 54 minutes. Every database equals run 9's or run
+10b's byte for byte, the sign-off read SIGNOFF PASS with every own check
+passed, and ``runs/signoff.csv`` came out unchanged.
 
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,

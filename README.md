@@ -22,60 +22,59 @@ the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: signed off.** Run 10b, the sign-off of run 9's rebuild with
-the buffer ECO stage that now belongs to `make signoff`, read SIGNOFF
-PASS: 28 checks passed, 6 had nothing to judge, `signoff/pending` is
-empty, and every own check of `make signoff` passed. Run 9 had rebuilt
-the macro from synthesis with one `make signoff RECORD=1` in a clean
-clone of commit d53ca76 with an empty build folder, and repeated run 8
-exactly. Run 10 ran the new stage and the sign-off on a copy of run 9's
-build folder at the flow of commit 31aa9ef, so the stages before the
-ECO route are run 9's and were not rebuilt at that commit; a clean
-rebuild at 31aa9ef has not been run yet. The die is 189.972 × 135.0 µm
-(25,646.2 µm²), core 187.812 × 132.84 µm, fixed at RTL freeze
-(specification, section 5.7). The RTL changed after the freeze only in
-the histogram's flush arbiter, for the worst setup path of runs 5 and 6
-and then for the `rtl` check.
+**Status: signed off.** Run 11, one `make signoff RECORD=1
+SIGNOFF_JOBS=14` in a clean clone of commit 1677a3c with an empty build
+folder and an empty HOME, rebuilt the macro from synthesis through both
+ECO stages in 4 hours 54 minutes and read SIGNOFF PASS: 28 checks
+passed, 6 had nothing to judge, `signoff/pending` is empty, and every
+own check of `make signoff` passed. Every database of run 11 equals run
+9's and run 10b's byte for byte, so `runs/signoff.csv` came out
+unchanged. Later commits changed only documents and records, and commit
+cbde166, which has the ECO stages load TT beside SS and FF: on run 9's
+routed database that change gave the same swaps, the same
+`5_4_eco.odb` and the same buffer repair (`runs/run11_confirmation.rst`,
+section 3), but no clean rebuild has been run at it. The die is
+189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed at
+RTL freeze (specification, section 5.7). The RTL changed after the
+freeze only in the histogram's flush arbiter, for the worst setup path
+of runs 5 and 6 and then for the `rtl` check.
 
 **Release 1.0** is commit d53ca76. `signoff run signoff/cfr.toml
 --release` on run 8's final database read SIGNOFF PASS: 29 checks
 passed, among them the comparison of 17 figures with the record of
 commit bcf4f0b, and 5 had nothing to judge. The record in
-`runs/signoff.csv` now holds run 10b's figures.
+`runs/signoff.csv` now holds run 10b's figures, which run 11 repeated.
 
 ## Targets and results
 
-The figures come from run 10b (flow of commit 31aa9ef on run 9's
-databases, RTL of commit a7eb127), whose `make signoff RECORD=1
-SIGNOFF_JOBS=14` ran the buffer ECO stage, the final stages, the views
-and the sign-off. Every stage before the ECO route is run 9's, one
-`make signoff RECORD=1 SIGNOFF_JOBS=14` in a clean clone of commit
-d53ca76, with an empty build folder and an empty HOME, in 5 hours and 5
-minutes. See `runs/run10_eco_route.rst` and `runs/run9_confirmation.rst`.
+The figures come from run 11 (commit 1677a3c, RTL of commit a7eb127),
+one `make signoff RECORD=1 SIGNOFF_JOBS=14` from a clean clone with an
+empty build folder and an empty HOME, both ECO stages included. See
+`runs/run11_confirmation.rst`; runs 9 and 10b made the same databases.
 Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 10b, `bench` |
-| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 10b, `bench`, all 12 runs |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 10b, `bench`, `gatesim` |
-| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 10b, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 10b, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | +6.1 ps in func after the buffer ECO (+0.7 ps before it, and before and after the ten threshold swaps); shift +4.17 ns | run 10b, `slack` |
-| Hold, extracted | ≥ 0 | +3.3 ps at FF, +9.0 ps at TT, +16.8 ps at SS | run 10b, `slack` |
-| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 10b, `electrical` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 10b, `make report`, `clocks` |
-| SLVT share | ≤ 25% of cells | 10.4% of 106,516 routed cells (4.4% RVT, 85.2% LVT) | run 10b, `flow/report_size.tcl` |
-| Starting utilization | 54% | 54.0% (62.3% routed, with the clock tree and repair) | run 9 |
-| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 9 |
-| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 9, `goals`, floorplan check |
-| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations (also after the ECO route), `routing` and `drc` pass | run 9, run 10b |
-| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 10b, `rtl` |
-| LVS | clean | passes | run 10b, `lvs` |
-| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 10b, `ir` |
-| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 10b, `power` |
-| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,516 routed, 8 SRAMs | run 9, run 10b |
-| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.5 / 6.3 ps (SS), 2.1 / 2.6 ps (TT), 1.4 / 1.7 ps (FF), setup / hold | run 10b, `flow/check_models.py` |
+| Throughput | ≥ 2.457 GS/s per instance | 2.4576 GS/s | run 11, `bench` |
+| Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 11, `bench`, all 12 runs |
+| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 11, `bench`, `gatesim` |
+| Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 11, `coverage` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 11, `mutants` |
+| Setup at SS, extracted | WNS ≥ 0 | +6.1 ps in func after the buffer ECO (+0.7 ps before it, and before and after the ten threshold swaps); shift +4.17 ns | run 11, `slack` |
+| Hold, extracted | ≥ 0 | +3.3 ps at FF, +9.0 ps at TT, +16.8 ps at SS | run 11, `slack` |
+| Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 11, `electrical` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 11, `make report`, `clocks` |
+| SLVT share | ≤ 25% of cells | 10.4% of 106,516 routed cells (4.4% RVT, 85.2% LVT) | run 11, `flow/report_size.tcl` |
+| Starting utilization | 54% | 54.0% (62.3% routed, with the clock tree and repair) | run 11 |
+| Aspect ratio | 1.4 : 1 | 1.414 (187.81 × 132.84 µm core, 492 rows) | run 11 |
+| Die outline | fixed at RTL freeze | 189.972 × 135.0 µm, 25,646.2 µm² | run 11, `goals`, floorplan check |
+| Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations (also after the ECO route), `routing` and `drc` pass | run 11 |
+| RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 11, `rtl` |
+| LVS | clean | passes | run 11, `lvs` |
+| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 11, `ir` |
+| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 11, `power` |
+| Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,516 routed, 8 SRAMs | run 11 |
+| Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.5 / 6.3 ps (SS), 2.1 / 2.6 ps (TT), 1.4 / 1.7 ps (FF), setup / hold | run 11, `flow/check_models.py` |
 
 Setup closed before the ECO for the first time. The fitted wire RC of
 `runs/run6_rc_correlation.rst`, now used for every estimate before
@@ -88,8 +87,8 @@ histogram SRAMs from their registers. The flow now moves such leaves back
 onto their registers, and run 8 read 26.3 ps of clock slew at TT, 289.2
 ps of insertion delay and 47.5 ps of skew at SS. The Liberty views carry
 port arcs measured on the flat macro (integration notes, section 2.1).
-In run 10b every own check of `make signoff` passed: `scan_sim` (16
-chains of 843 and 844 flops, 681 s), `reset_sim`, `size`, `floorplan`,
+In run 11 every own check of `make signoff` passed: `scan_sim` (16
+chains of 843 and 844 flops, 535 s), `reset_sim`, `size`, `floorplan`,
 `clock_tree`, `latency` and `liberty_models`.
 
 `make signoff` has two ECO stages on the routed database. The first
@@ -128,8 +127,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit 796676f with an empty HOME passed in
-24 minutes, alone on the machine.
+`.ci/run` on a clean clone of commit cbde166 with an empty HOME passed in
+24 minutes, beside the repair at placement and the clock tree of run 11.
 
 | Command | What it does |
 |---|---|
@@ -146,7 +145,7 @@ global placement, legalisation with the placement checks), then
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`), with the views written beside them; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 5 hours and 5 minutes from a clean checkout at 8 threads in run 9, before the second ECO stage joined it (50 minutes in run 10), most of it detailed routing and repair |
+| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`), with the views written beside them; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 4 hours 54 minutes from a clean checkout at the pinned thread counts in run 11, both ECO stages included, most of it detailed routing and repair |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
