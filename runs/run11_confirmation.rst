@@ -117,6 +117,23 @@ its report equals run 10b's except the time of the RTL simulation, so
    difference setup / hold     1.4 / 1.7 ps (FF)
    ==========================  ==================================
 
+Release run
+-----------
+
+``make signoff RELEASE=1 SIGNOFF_JOBS=14`` then ran in the same clone
+and build folder, in a run of its own after the record, with the record
+of commit 1677a3c (run 10b's figures, which run 11 repeated). The
+stamps held every database, so only the views and ``flow/signoff.sh``
+ran, in 28.4 minutes. The sign-off command read SIGNOFF PASS with 29
+checks passed, among them ``record`` with 17 of 17 figures as recorded,
+and all eight own checks passed (scan shift 581 s). This is release 1.1,
+commit 1677a3c.
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 3 Hold at TT in the ECO stages
 ==============================
 

@@ -39,11 +39,12 @@ RTL freeze (specification, section 5.7). The RTL changed after the
 freeze only in the histogram's flush arbiter, for the worst setup path
 of runs 5 and 6 and then for the `rtl` check.
 
-**Release 1.0** is commit d53ca76. `signoff run signoff/cfr.toml
---release` on run 8's final database read SIGNOFF PASS: 29 checks
-passed, among them the comparison of 17 figures with the record of
-commit bcf4f0b, and 5 had nothing to judge. The record in
-`runs/signoff.csv` now holds run 10b's figures, which run 11 repeated.
+**Release 1.1** is commit 1677a3c (tag `release-1.1`). `make signoff
+RELEASE=1` on run 11's final database, in a run of its own after the
+record, read SIGNOFF PASS: 29 checks passed, among them the comparison
+of 17 figures with the record in `runs/signoff.csv`, and 5 had nothing to
+judge. Release 1.0 was commit d53ca76, on run 8's database. Commit
+cbde166 and later are not released.
 
 ## Targets and results
 
