@@ -2,9 +2,9 @@
 .. runs.rst : table of implementation runs
 .. ------------------------------------------------------------------
 
-==================
+===================
 Martingale-CFR runs
-==================
+===================
 
 Every run of the layout flow that decided something is listed below, with
 its record where it has one. Timing is setup at SS (0.63 V, 100 C) with
