@@ -2,9 +2,9 @@
 .. run4_clock_tree.rst : clock tree in SLVT with SRAM leaf buffers
 .. ------------------------------------------------------------------
 
-==============================================
+================================================
 Run 4: clock tree in SLVT with SRAM leaf buffers
-==============================================
+================================================
 
 Run 4 took the placement of run 3 (commit 29237db, the RTL freeze)
 through the clock tree with ``flow/cts.tcl`` at 8 threads. The SRAM clock

@@ -2,9 +2,9 @@
 .. run5_paths.rst : worst setup and hold paths of run 5 by mode
 .. ------------------------------------------------------------------
 
-========================
+==========================
 Run 5: worst paths by mode
-========================
+==========================
 
 The excerpts below are cut from the timing reports of the sign-off run of
 run 5 (``signoff run signoff/cfr.toml``, extracted parasitics, propagated
