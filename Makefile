@@ -223,7 +223,7 @@ FORCE:
 SIGNOFF      := signoff run signoff/cfr.toml
 SIGNOFF_JOBS := 8
 
-.PHONY: cases model-test bench function early ci signoff
+.PHONY: cases model-test bench function early ci docs signoff
 
 cases:
 	$(PYTHON) model/generate_cases.py
@@ -242,10 +242,17 @@ function:
 early: $(BUILD)/4_ci_place.odb
 	$(SIGNOFF) --early $(BUILD)/4_ci_place.odb --out build/signoff/early
 
-# Continuous integration: the function checks beside the flow through
-# global placement, then the early sign-off and the floorplan check
+# The documents and run records parse without a docutils warning. The
+# system Python carries docutils (apt package python3-docutils).
+DOCS_PYTHON  := /usr/bin/python3
+docs:
+	$(DOCS_PYTHON) doc/check_rst.py doc/*.rst runs/*.rst
+
+# Continuous integration: the documents, the function checks beside the
+# flow through global placement, then the early sign-off and the
+# floorplan check
 ci:
-	$(MAKE) model-test reset-sim
+	$(MAKE) docs model-test reset-sim
 	$(MAKE) -j2 function ci-place
 	$(MAKE) early ci-check
 

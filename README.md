@@ -115,14 +115,17 @@ The project needs these tools on the machine: the `signoff` command,
 which is the project's sign-off and the only source of SIGNOFF PASS;
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`,
 `/opt/orfs/flow`); OpenROAD; Yosys with `read_slang`; Verilator;
-Icarus Verilog; KLayout (layout pictures) and Python 3. No PDK or
+Icarus Verilog; KLayout (layout pictures) and Python 3, with docutils
+in the system Python for `make docs`. No PDK or
 platform file is copied into the repository. Run-time copies go under
 `build/`.
 
 ## Commands
 
-`make ci` is the test command. It runs the model self-test and replays
-every case through the model, then `signoff run signoff/cfr.toml --only
+`make ci` is the test command. It parses every document and run record
+with docutils (`make docs`, `doc/check_rst.py`, which first sees a bad
+input fail), runs the model self-test and replays every case through the
+model, then `signoff run signoff/cfr.toml --only
 lock,design,bench,coverage,mutants` beside the flow through global
 placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
@@ -134,6 +137,7 @@ global placement, legalisation with the placement checks), then
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration run above |
+| `make docs` | every `doc/*.rst` and `runs/*.rst` read by docutils, which must report no warning (system Python with the apt package python3-docutils) |
 | `make place` | flow through timing repair and detailed placement, into `build/flow/` |
 | `make route` | flow through clock tree, global and detailed routing |
 | `make eco` | threshold swaps on the extracted routed database, wires untouched: faster flavours on failing setup paths at SS, slower ones on hold paths under 3 ps at SS, TT or FF (`flow/eco.tcl`, `flow/eco_apply.tcl`) |
