@@ -40,12 +40,15 @@ identical DEF.
    10a    e9ff7a6  extracted   −5.0       −0.005      +3.3       0         0      106,513    n/a
    10b    31aa9ef  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    11     1677a3c  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
+   12     c848e8c  ECO route   +4.0 ⁵     0           +3.3 ⁵     0         0      n/a        n/a
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
 as OpenROAD reports it (cells and SRAMs), 62% of the core. The sign-off row
 of run 5 reads extracted parasitics, with hold at FF. ⁴ After the ECO,
 extracted in the ECO stage; the sign-off passed setup and hold.
+⁵ After the repair of the ECO route, before its route, as the stage
+reports them; the run stopped before its extraction.
 
 Run 6a rebuilt the macro from synthesis with the repair margins of
 section 5.5 and the first new power grid, and was stopped before detailed
@@ -85,12 +88,20 @@ included, in 4 hours 54 minutes. Every database equals run 9's or run
 10b's byte for byte, the sign-off read SIGNOFF PASS with every own check
 passed, and ``runs/signoff.csv`` came out unchanged.
 
+Run 12 was the first clean rebuild, with one ``make signoff RECORD=1``,
+of the ECO stages that load TT beside SS and FF (commit cbde166), in a
+clean clone of commit c848e8c. The machine was shut down 4 hours 55
+minutes in, during the extraction gate of the ECO route. Every database
+up to and including the routed ECO database equals run 11's byte for
+byte; the final database, views and sign-off were not made.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
 ``run6_route_signoff.rst``, ``run6_rc_correlation.rst``,
 ``run7_route_signoff.rst``, ``run8_route_signoff.rst``,
-``run9_confirmation.rst`` and ``run10_eco_route.rst``. The sign-off
+``run9_confirmation.rst``, ``run10_eco_route.rst``,
+``run11_confirmation.rst`` and ``run12_confirmation.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

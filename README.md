@@ -131,8 +131,8 @@ placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit cbde166 with an empty HOME passed in
-24 minutes, beside the repair at placement and the clock tree of run 11.
+`.ci/run` on a clean clone of commit c942154 with an empty HOME passed in
+24 minutes (1,446 s), beside the repair at placement of run 12.
 
 | Command | What it does |
 |---|---|
