@@ -41,6 +41,7 @@ identical DEF.
    10b    31aa9ef  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    11     1677a3c  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    12     c848e8c  ECO route   +4.0 ⁵     0           +3.3 ⁵     0         0      n/a        n/a
+   13     c942154  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -95,13 +96,20 @@ minutes in, during the extraction gate of the ECO route. Every database
 up to and including the routed ECO database equals run 11's byte for
 byte; the final database, views and sign-off were not made.
 
+Run 13 repeated run 12 with one ``make signoff RECORD=1`` in a clean
+clone of commit c942154 with an empty build folder, in 4 hours 30
+minutes. The sign-off read SIGNOFF PASS with every own check passed, and
+``runs/signoff.csv`` came out unchanged: the ECO stages with TT loaded
+made run 11's figures.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
 ``run6_route_signoff.rst``, ``run6_rc_correlation.rst``,
 ``run7_route_signoff.rst``, ``run8_route_signoff.rst``,
 ``run9_confirmation.rst``, ``run10_eco_route.rst``,
-``run11_confirmation.rst`` and ``run12_confirmation.rst``. The sign-off
+``run11_confirmation.rst``, ``run12_confirmation.rst`` and
+``run13_confirmation.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

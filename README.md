@@ -22,18 +22,15 @@ the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: signed off.** Run 11, one `make signoff RECORD=1
-SIGNOFF_JOBS=14` in a clean clone of commit 1677a3c with an empty build
+**Status: signed off.** Run 13, one `make signoff RECORD=1
+SIGNOFF_JOBS=14` in a clean clone of commit c942154 with an empty build
 folder and an empty HOME, rebuilt the macro from synthesis through both
-ECO stages in 4 hours 54 minutes and read SIGNOFF PASS: 28 checks
-passed, 6 had nothing to judge, `signoff/pending` is empty, and every
-own check of `make signoff` passed. Every database of run 11 equals run
-9's and run 10b's byte for byte, so `runs/signoff.csv` came out
-unchanged. Later commits changed only documents and records, and commit
-cbde166, which has the ECO stages load TT beside SS and FF: on run 9's
-routed database that change gave the same swaps, the same
-`5_4_eco.odb` and the same buffer repair (`runs/run11_confirmation.rst`,
-section 3), but no clean rebuild has been run at it. The die is
+ECO stages, which load SS, TT and FF, in 4 hours 30 minutes and read
+SIGNOFF PASS: 28 checks passed, 6 had nothing to judge,
+`signoff/pending` is empty, and every own check of `make signoff`
+passed. `runs/signoff.csv` came out unchanged, so every figure of the
+sign-off equals run 11's (commit 1677a3c), whose databases equal run
+9's and run 10b's byte for byte. The die is
 189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed at
 RTL freeze (specification, section 5.7). The RTL changed after the
 freeze only in the histogram's flush arbiter, for the worst setup path
@@ -51,7 +48,9 @@ cbde166 and later are not released.
 The figures come from run 11 (commit 1677a3c, RTL of commit a7eb127),
 one `make signoff RECORD=1 SIGNOFF_JOBS=14` from a clean clone with an
 empty build folder and an empty HOME, both ECO stages included. See
-`runs/run11_confirmation.rst`; runs 9 and 10b made the same databases.
+`runs/run11_confirmation.rst`; runs 9 and 10b made the same databases,
+and run 13 (commit c942154, `runs/run13_confirmation.rst`) the same
+sign-off figures.
 Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
@@ -150,7 +149,7 @@ global placement, legalisation with the placement checks), then
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`), with the views written beside them; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 4 hours 54 minutes from a clean checkout at the pinned thread counts in run 11, both ECO stages included, most of it detailed routing and repair |
+| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`), with the views written beside them; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 4 hours 30 minutes from a clean checkout at the pinned thread counts in run 13 (4 hours 54 minutes in run 11), both ECO stages included, most of it detailed routing and repair |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
