@@ -191,25 +191,40 @@ report: $(BUILD)/reports/clock.rpt
 # Hand-off views in build/flow/views: abstract LEF, netlist, pin
 # order and SDC, then Liberty and SPEF of each corner in a session
 # of its own. The corners run side by side, since each one times the
-# flat macro at seven output loads (about 15 minutes).
+# flat macro at seven output loads (about 15 minutes). write-views
+# builds nothing first and writes the views of VIEWS_BUILD.
 VIEW_CORNERS := ss tt ff
-VIEW_RUN      = $(FLOW_ENV) CFR_VIEW=$(1) $(TIME) -o $(LOGS)/views_$(1).time \
-                $(OPENROAD) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1
-.PHONY: views
+VIEWS_BUILD  ?= $(BUILD)
+VIEW_LOGS     = $(VIEWS_BUILD)/logs
+VIEW_RUN      = CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(VIEWS_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+                CFR_VIEW=$(1) $(TIME) -o $(VIEW_LOGS)/views_$(1).time \
+                $(OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views_$(1).log 2>&1
+.PHONY: views write-views
 views: $(BUILD)/reports/clock.rpt
-	@mkdir -p $(LOGS)
-	$(call VIEW_RUN,abstract) || { tail -n 20 $(LOGS)/views_abstract.log; exit 1; }
-	@echo "views abstract: $$(cat $(LOGS)/views_abstract.time)"
+	$(MAKE) --no-print-directory write-views
+
+write-views:
+	@mkdir -p $(VIEW_LOGS)
+	$(call VIEW_RUN,abstract) || { tail -n 20 $(VIEW_LOGS)/views_abstract.log; exit 1; }
+	@echo "views abstract: $$(cat $(VIEW_LOGS)/views_abstract.time)"
 	failed=0; \
-	for view in $(VIEW_CORNERS); do rm -f $(LOGS)/views_$$view.time; ( $(call VIEW_RUN,$$view) ) & done; \
+	for view in $(VIEW_CORNERS); do rm -f $(VIEW_LOGS)/views_$$view.time; ( $(call VIEW_RUN,$$view) ) & done; \
 	wait; \
 	for view in $(VIEW_CORNERS); do \
-	  if [ -s $(LOGS)/views_$$view.time ] && grep -q "timing view $$view written" $(LOGS)/views_$$view.log; then \
-	    echo "views $$view: $$(cat $(LOGS)/views_$$view.time)"; \
-	  else tail -n 20 $(LOGS)/views_$$view.log; failed=1; fi; \
+	  if [ -s $(VIEW_LOGS)/views_$$view.time ] && grep -q "timing view $$view written" $(VIEW_LOGS)/views_$$view.log; then \
+	    echo "views $$view: $$(cat $(VIEW_LOGS)/views_$$view.time)"; \
+	  else tail -n 20 $(VIEW_LOGS)/views_$$view.log; failed=1; fi; \
 	done; \
 	exit $$failed
-	@ls $(BUILD)/views
+	@ls $(VIEWS_BUILD)/views
+
+# Leakage at TT and SS, for the datasheet
+.PHONY: leakage rev1-leakage
+LEAKAGE_RUN   = for corner in tt ss; do $(1) CFR_CORNER=$$corner $(OPENROAD) flow/report_leakage.tcl \
+                  > $(2)/logs/leakage_$$corner.log 2>&1 || { tail -n 20 $(2)/logs/leakage_$$corner.log; exit 1; }; \
+                  cat $(2)/reports/leakage_$$corner.rpt; done
+leakage: $(BUILD)/6_final.odb
+	$(call LEAKAGE_RUN,$(FLOW_ENV),$(BUILD))
 
 clean:
 	rm -rf $(BUILD)
@@ -248,27 +263,146 @@ DOCS_PYTHON  := /usr/bin/python3
 docs:
 	$(DOCS_PYTHON) doc/check_rst.py doc/*.rst runs/*.rst
 
-# Continuous integration: the documents, the function checks beside the
-# flow through global placement, then the early sign-off and the
-# floorplan check
+# Continuous integration: the documents, the function checks of release
+# 1.1 and revision 1 beside the flow through global placement, then the
+# early sign-off and the floorplan check
 ci:
-	$(MAKE) docs model-test reset-sim
-	$(MAKE) -j2 function ci-place
+	$(MAKE) docs model-test reset-sim rev1-reset-sim
+	$(MAKE) -j3 function rev1-function ci-place
 	$(MAKE) early ci-check
 
-# The whole sign-off and the project's own checks on the final
-# database. It goes on past a failed check and fails at the end.
-# make signoff RECORD=1 also renews runs/signoff.csv. RELEASE=1 applies
-# the release bars, in a run of its own after the record.
-# The views are written beside the sign-off command, which reads none of
-# them; the own check of the views waits for them.
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt
-	@mkdir -p $(LOGS)
-	rm -f $(LOGS)/views.rc
-	( $(MAKE) --no-print-directory views > $(LOGS)/views.out 2>&1; echo $$? > $(LOGS)/views.rc ) & \
+# The whole sign-off and the project's own checks on a final database,
+# with its views written beside the sign-off command, which reads none
+# of them. The own check of the views waits for them.
+# $(call signoff_run,CONFIG,FLOW,SOURCES)
+define signoff_run
+	@mkdir -p $(2)/logs
+	rm -f $(2)/logs/views.rc
+	( $(MAKE) --no-print-directory write-views VIEWS_BUILD=$(2) > $(2)/logs/views.out 2>&1; echo $$$$? > $(2)/logs/views.rc ) & \
 	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) \
-	  SIGNOFF_VIEWS_RC=$(CURDIR)/$(LOGS)/views.rc flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS); \
-	rc=$$?; wait; cat $(LOGS)/views.out; exit $$rc
+	  SIGNOFF_VIEWS_RC=$(CURDIR)/$(2)/logs/views.rc flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS) $(1) $(CURDIR)/$(2) $(3); \
+	rc=$$$$?; wait; cat $(2)/logs/views.out; exit $$$$rc
+endef
+
+# make signoff builds release 1.1 and revision 1 and signs off both. It
+# goes on past a failed check and fails at the end. RECORD=1 also renews
+# runs/signoff.csv and runs/signoff_rev1.csv. RELEASE=1 applies the
+# release bars, in a run of its own after the record. The revision 1
+# route runs alone, since the router nearly fills the memory, and the
+# sign-off of release 1.1 then runs beside the rest of revision 1.
+.PHONY: signoff signoff-release1.1 signoff-rev1
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt $(REV1_BUILD)/7_2_route.odb
+	rc=0; \
+	( $(MAKE) --no-print-directory signoff-release1.1 > $(LOGS)/signoff_release1.1.out 2>&1; echo $$? > $(LOGS)/signoff_release1.1.rc ) & \
+	$(MAKE) --no-print-directory rev1-synth rev1-gds rev1-report || rc=1; \
+	wait; cat $(LOGS)/signoff_release1.1.out; \
+	[ "$$(cat $(LOGS)/signoff_release1.1.rc)" = 0 ] || rc=1; \
+	$(MAKE) --no-print-directory signoff-rev1 || rc=1; \
+	exit $$rc
+
+signoff-release1.1: $(BUILD)/6_final.gds $(BUILD)/reports/clock.rpt
+	$(call signoff_run,signoff/cfr.toml,$(BUILD),.)
+
+signoff-rev1: rev1-sources $(REV1_BUILD)/1_synth.v $(REV1_BUILD)/6_final.gds $(REV1_BUILD)/reports/clock.rpt
+	$(call signoff_run,signoff/cfr_rev1.toml,$(REV1_BUILD),$(REV1))
+
+# ==================================================================
+# Revision 1: read and clear, an ECO on release 1.1
+# ==================================================================
+
+# The RTL and testbench of release 1.1 stay as they are. Revision 1
+# patches copies of them (eco/*.patch), is synthesised on its own for
+# the equivalence check, and reaches the layout as gates added to the
+# final database of release 1.1 (flow/rev1_eco.tcl).
+REV1         := build/rev1
+REV1_BUILD   := $(REV1)/flow
+REV1_RTL      = $(patsubst rtl/%,$(REV1)/rtl/%,$(RTL))
+REV1_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(REV1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+REV1_ORFS    := $(CURDIR)/$(REV1_BUILD)/orfs
+
+.PHONY: rev1-sources rev1-synth rev1-logic rev1-eco rev1-fill rev1-gds rev1-report rev1-views
+.PHONY: rev1-reset-sim rev1-function
+
+# build/rev1 is a source tree of its own: the patched RTL, testbench
+# and reset simulation, with release 1.1's file list. Files are
+# rewritten only where their content changes.
+rev1-sources:
+	@rm -rf $(REV1)/patched && mkdir -p $(REV1)/patched/tests
+	@cp -r rtl tb design.json $(REV1)/patched/
+	@cp -r tests/reset $(REV1)/patched/tests/
+	@for change in eco/*.patch; do patch -s -p1 -d $(REV1)/patched < $$change || exit 1; done
+	@for part in rtl tb tests; do rsync -rc --delete $(REV1)/patched/$$part/ $(REV1)/$$part/ || exit 1; done
+	@rsync -c $(REV1)/patched/design.json $(REV1)/design.json
+	@rm -rf $(REV1)/patched
+
+$(REV1_BUILD)/stamps/synth: rev1-sources
+	@flow/stamp.sh $@ "$(DONT_USE) $(REV1_RTL)" $(REV1_RTL) flow/config.mk constraints/cfr_func.sdc
+
+# Synthesis of revision 1 with the settings of release 1.1
+$(REV1_BUILD)/1_synth.v: $(REV1_BUILD)/stamps/synth
+	rm -rf $(REV1_ORFS)
+	@mkdir -p $(REV1_BUILD)/logs
+	$(TIME) -o $(REV1_BUILD)/logs/synth.time $(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(REV1_ORFS) \
+	  NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(REV1_RTL))" DONT_USE_CELLS="$(DONT_USE)" \
+	  synth > $(REV1_BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(REV1_BUILD)/logs/synth.log; exit 1; }
+	cp $(REV1_ORFS)/results/asap7/cfr/base/1_2_yosys.v $@
+	cp $(REV1_ORFS)/reports/asap7/cfr/base/synth_stat.txt $(REV1_BUILD)/logs/synth_stat.txt
+	@echo "rev1 synth: $$(cat $(REV1_BUILD)/logs/synth.time)"
+rev1-synth: $(REV1_BUILD)/1_synth.v
+
+# Gates of revision 1, mapped alone
+$(eval $(call stamp,rev1_logic,eco/rev1_logic.v flow/rev1_logic.sh flow/eco_cells.py,))
+$(REV1_BUILD)/rev1_logic.tcl: $(STAMPS)/rev1_logic
+	flow/rev1_logic.sh $(REV1_BUILD) $(PLATFORM_DIR)
+rev1-logic: $(REV1_BUILD)/rev1_logic.tcl
+
+# Gates placed and routed on release 1.1's final database, with the
+# extraction of its report stage
+$(BUILD)/6_final.spef: $(BUILD)/reports/clock.rpt ;
+$(eval $(call stamp,rev1_eco,flow/rev1_eco.tcl $(COMMON),$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(REV1_BUILD)/rev1_logic.tcl))
+$(REV1_BUILD)/7_2_route.odb: $(STAMPS)/rev1_eco
+	@mkdir -p $(REV1_BUILD)/logs
+	$(REV1_ENV) CFR_ECO_START=$(CURDIR)/$(BUILD)/6_final.odb CFR_ECO_SPEF=$(CURDIR)/$(BUILD)/6_final.spef \
+	  $(TIME) -o $(REV1_BUILD)/logs/rev1_eco.time $(OPENROAD) flow/rev1_eco.tcl > $(REV1_BUILD)/logs/rev1_eco.log 2>&1 \
+	  || { tail -n 30 $(REV1_BUILD)/logs/rev1_eco.log; exit 1; }
+	@echo "rev1 eco: $$(cat $(REV1_BUILD)/logs/rev1_eco.time)"
+rev1-eco: $(REV1_BUILD)/7_2_route.odb
+
+$(eval $(call stamp,rev1_final,flow/final.tcl $(COMMON),$(REV1_BUILD)/7_2_route.odb))
+$(REV1_BUILD)/6_final.odb: $(STAMPS)/rev1_final
+	$(REV1_ENV) CFR_FINAL_INPUT=7_2_route $(TIME) -o $(REV1_BUILD)/logs/final.time $(OPENROAD) flow/final.tcl \
+	  > $(REV1_BUILD)/logs/final.log 2>&1 || { tail -n 30 $(REV1_BUILD)/logs/final.log; exit 1; }
+	@echo "rev1 final: $$(cat $(REV1_BUILD)/logs/final.time)"
+$(REV1_BUILD)/6_final.def: $(REV1_BUILD)/6_final.odb ;
+rev1-fill: $(REV1_BUILD)/6_final.odb
+
+$(eval $(call stamp,rev1_gds,flow/gds.sh,$(REV1_BUILD)/6_final.def))
+$(REV1_BUILD)/6_final.gds: $(STAMPS)/rev1_gds
+	$(TIME) -o $(REV1_BUILD)/logs/gds.time flow/gds.sh $(CURDIR)/$(REV1_BUILD) $(FLOW_HOME) > $(REV1_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(REV1_BUILD)/logs/gds.log; exit 1; }
+	@echo "rev1 gds: $$(cat $(REV1_BUILD)/logs/gds.time)"
+rev1-gds: $(REV1_BUILD)/6_final.gds
+
+$(eval $(call stamp,rev1_report,flow/report.tcl flow/clock_report.tcl $(COMMON),$(REV1_BUILD)/6_final.odb))
+$(REV1_BUILD)/reports/clock.rpt: $(STAMPS)/rev1_report
+	$(REV1_ENV) $(TIME) -o $(REV1_BUILD)/logs/report.time $(OPENROAD) flow/report.tcl \
+	  > $(REV1_BUILD)/logs/report.log 2>&1 || { tail -n 30 $(REV1_BUILD)/logs/report.log; exit 1; }
+	@echo "rev1 report: $$(cat $(REV1_BUILD)/logs/report.time)"
+rev1-report: $(REV1_BUILD)/reports/clock.rpt
+
+rev1-views: $(REV1_BUILD)/reports/clock.rpt
+	$(MAKE) --no-print-directory write-views VIEWS_BUILD=$(REV1_BUILD)
+
+rev1-leakage: $(REV1_BUILD)/6_final.odb
+	$(call LEAKAGE_RUN,$(REV1_ENV),$(REV1_BUILD))
+
+rev1-reset-sim: rev1-sources
+	tests/reset/run_reset.sh build/rev1/reset $(REV1)
+
+# Function checks of revision 1 need only the patched sources
+rev1-function: rev1-sources
+	signoff run signoff/cfr_rev1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/rev1_function
 
 # ==================================================================
 # Reset and scan simulations

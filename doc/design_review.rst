@@ -207,3 +207,65 @@ interface specification.
        taps (interface specification, section 6, and the data path
        arithmetic, section 4).
      - shapes
+
+3 Revision 1
+============
+
+The read-and-clear rules of revision 1 (interface specification, section
+6.1) were reviewed before the RTL change by a reviewer who had no part in
+them. The reviewer worked cases edge by edge against the parser and
+response unit of release 1.1, and ran three of them in a short simulation
+of the configuration unit. The findings and their fixes are listed below.
+The covering runs are those of the revision 1 testbench.
+
+.. list-table:: Revision 1
+   :header-rows: 1
+   :widths: 7 35 9 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for no change
+     - Covered by
+   * - RC-1
+     - The clear rule took the register's value at edge E + 1, which is
+       the value held just before that edge. An event counted at edge
+       E + 1 was then lost, and with a sample clipped at every edge a
+       READ_REG at E + 9 after a READ_CLEAR of SAMPLES_CLIPPED returned 8
+       instead of 9.
+     - moderate
+     - The register is loaded with the value it would take at edge
+       E + 1, its own event included, less the response value, modulo 4.
+     - read_clear
+   * - RC-2
+     - The shared counters carry into their high half through a flag set
+       at a low half of 0xFFFF. A clear of the value alone left the flag
+       set, and the next error read 0x0001_0001.
+     - moderate
+     - The clear also resets the flag. The rule says so.
+     - read_clear
+   * - RC-3
+     - A one-word READ_CLEAR whose header is at edge k + 3 completes at
+       k + 4, outside the stated reset window, yet it is lost.
+     - minor
+     - The reset row names every packet with a word on the lane from L to
+       k + 3.
+     - read_clear
+   * - RC-4
+     - The rows for READS_DROPPED and PACKET_ERRORS named the edge at
+       which an error is counted, which the specification does not state,
+       so a testbench could not check them.
+     - minor
+     - The rows state the outcome by packet order instead.
+     - read_clear
+   * - RC-5
+     - Every run reads IDENT at its end and expects revision 0, and the
+       reset simulation expects IDENT without a revision field. The
+       packets run's three-word opcode 0x6 packet is still dropped and
+       counted once in revision 1, but as a too long READ_CLEAR rather
+       than as an unknown opcode.
+     - minor
+     - The model takes the revision from each case, and the runs of
+       revision 1 use cases generated at revision 1. The unknown opcode
+       and the short and long 0x6 packets are sent by the read_clear run.
+     - every revision 1 run, reset simulation

@@ -138,6 +138,7 @@ header included, are:
    0x3     READ_REG      1       register address
    0x4     READ_HIST     1       bit 0 branch
    0x5     CLEAR_HIST    1       bit 0 branch
+   0x6     READ_CLEAR    1       register address (revision 1 only)
    ======  ============  ======  ==============================================
 
 A packet of L words that starts at edge h is complete when
@@ -180,6 +181,7 @@ gap, most significant word first. The two responses are listed below.
    Request     Words   Data
    ==========  ======  ==================================================
    READ_REG    5       the 64-bit register value, bits 63:48 first
+   READ_CLEAR  5       as READ_REG (revision 1 only)
    READ_HIST   513     128 bins of 64 bits each, bin 0 first
    ==========  ======  ==================================================
 
@@ -233,11 +235,77 @@ The shared registers follow.
    =======  =================  ====  ===========  =====================================
    Address  Name               Mode  Reset        Contents
    =======  =================  ====  ===========  =====================================
-   0x20     IDENT              ro    see text     bits 3:0 instance, bits 7:4 ENGINES
+   0x20     IDENT              ro    see text     bits 3:0 instance, bits 7:4 ENGINES,
+                                                 bits 11:8 revision
    0x21     PACKET_ERRORS      ro    0            dropped packets
    0x22     WINDOW_REJECTS     ro    0            rejected window writes
    0x23     READS_DROPPED      ro    0            read requests during a response
    =======  =================  ====  ===========  =====================================
+
+The revision field of IDENT reads 0 in release 1.1 and 1 in revision 1.
+Software tests it before it sends READ_CLEAR, because release 1.1 drops
+opcode 0x6 as an unknown opcode and counts it in PACKET_ERRORS.
+
+6.1 Read and clear (revision 1)
+-------------------------------
+
+The nine count registers are PEAKS, PEAKS_MISSED and SAMPLES_CLIPPED of
+each branch, PACKET_ERRORS, WINDOW_REJECTS and READS_DROPPED. They run
+free and wrap at 2^32. A READ_CLEAR reads one of them and restarts it from
+zero at the same edge, so that two successive READ_CLEARs of a register
+return disjoint counts and together miss no event.
+
+A READ_CLEAR is framed, accepted, dropped and answered exactly as a
+READ_REG of the same address (sections 5 and 5.2). When it is accepted at
+edge E with the address of a count register, the response carries the
+value held just before edge E, and the register then holds the number of
+its events counted at edge E or later. A later read accepted at edge E'
+returns the events counted at edges E to E' − 1. The rules where a
+READ_CLEAR meets another request or event are listed below.
+
+.. table:: READ_CLEAR outcomes
+
+   ==========================================  ==========================================
+   Case                                        Outcome
+   ==========================================  ==========================================
+   events of the register counted at edges     both are in the register after the
+   E and E + 1                                 clear, none is in the response
+   address of a register that does not count   as READ_REG, nothing is cleared
+   (a control, threshold or meter register,
+   IDENT)
+   unmapped address                            counts once in PACKET_ERRORS, no
+                                               response, nothing cleared, also while a
+                                               response is in flight
+   packet completes while a response is in     dropped, counts once in READS_DROPPED,
+   flight                                      no response, nothing cleared
+   READS_DROPPED or PACKET_ERRORS itself       drops and errors of packets that end
+                                               before the READ_CLEAR header are in the
+                                               response, those of later packets in the
+                                               restarted register
+   two or three words with opcode 0x6          dropped as too long, counts once in
+                                               PACKET_ERRORS, nothing cleared
+   packet with a word on the lane at an edge   lost and not counted (section 4),
+   from L to k + 3                             nothing cleared
+   first packet accepted after a reset         handled as any other, the response
+                                               carries the events since the reset
+   another instance field                      skipped, nothing cleared
+   ==========================================  ==========================================
+
+Each READ_CLEAR clears one register of one branch. A READ_CLEAR of a
+branch 1 register that completes within the response of a branch 0
+READ_CLEAR is dropped by the rule above, so the two branches are cleared
+by two requests at least 9 edges apart.
+
+The clear needs no register of its own. The parser learns that the packet
+is complete only at edge E + 1, two edges after its last word, and a clear
+decoded from the header alone would also fire for a too long packet. Each
+count register can change by at most one per edge, so the value that it
+would take at edge E + 1, its own event at that edge included, less the
+response value is 0, 1 or 2. At edge E + 1 the register is loaded with
+that difference, taken modulo 4 from the two low bits of both, and every
+higher bit of the count is cleared. The response register still holds the
+response value at that edge. The shared count registers keep a carry flag
+between their halves, which the clear also resets.
 
 7 Threshold
 ===========

@@ -294,6 +294,14 @@ A read captures the register value in the clock in which the request is
 accepted. Only one response is sent at a time, and the response serialiser
 drives ``cfg_out_data`` to zero between packets.
 
+Revision 1 adds READ_CLEAR (interface specification, section 6.1). It is
+decoded and answered as a READ_REG, and one clock after the request is
+accepted a clear strobe goes from the handler to the one count register
+that it names, together with the two low bits of the response value. The
+counter loads the difference between its next value and those bits, so
+the events of the two clocks between the capture and the clear are kept.
+Revision 1 is built as an ECO on the layout of release 1.1 (section 8).
+
 3.11 Threshold unit
 -------------------
 
@@ -751,3 +759,23 @@ that sign-off does not measure:
 
 None of these has been run at the time of writing. Results are recorded in
 the run records in ``runs/``.
+
+9 Revision 1
+============
+
+Revision 1 adds READ_CLEAR and the revision field of IDENT to release 1.1
+as a functional ECO. The RTL, testbench and layout scripts of release 1.1
+are unchanged, and make still rebuilds its final database. The RTL and
+test changes are patches in ``eco/`` that make applies to a copy under
+``build/rev1/``. The changed next-state logic is a block of gates
+(``eco/rev1_logic.v``) between the existing registers: each changed
+register keeps its flip-flop and incrementer, and gets one gate at its D
+pin. The gates are mapped alone, built into release 1.1's final database
+by ``flow/rev1_eco.tcl``, placed with every start cell locked, repaired on
+their own nets and routed incrementally.
+
+Revision 1 is signed off by ``signoff/cfr_rev1.toml``, which includes the
+same limits, compares the layout with release 1.1's in a ``[frozen]``
+table, and proves the gates against revision 1's own synthesis in the
+equivalence check. Its goals are no start cell moved, at most 1,000 cells
+added (about 1% of the 106,516 routed cells) and a latency of 53 clocks.

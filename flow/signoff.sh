@@ -3,16 +3,22 @@
 # signoff.sh : sign-off command and the project's own checks
 # ------------------------------------------------------------------
 
-# Usage: signoff.sh BUILD JOBS
+# Usage: signoff.sh BUILD JOBS [CONFIG FLOW SOURCES]
 # Every check runs, whatever the others give. The summary lists each
-# with PASS or FAIL, and the script fails if any failed.
+# with PASS or FAIL, and the script fails if any failed. Release 1.1
+# takes the defaults. Revision 1 passes its configuration, its flow
+# folder and its patched source tree.
 
 set -u
 build=$1
 jobs=$2
+config=${3:-signoff/cfr.toml}
+flow=${4:-$build/flow}
+sources=${5:-.}
 python=${PYTHON_EXE:-python3}
-out=$build/signoff/full
-logs=$build/signoff/own
+name=$(basename "$config" .toml)
+out=$build/signoff/${name}_full
+logs=$build/signoff/${name}_own
 mkdir -p "$logs"
 summary=$logs/summary.txt
 : > "$summary"
@@ -42,18 +48,18 @@ if [ -n "$record" ] && [ -n "$release" ]; then
   echo "signoff.sh: RECORD and RELEASE need a run each, the record first"
   exit 2
 fi
-check signoff sh -c "signoff run signoff/cfr.toml -j $jobs --out $out $record $release; true" &
+check signoff sh -c "signoff run $config -j $jobs --out $out $record $release; true" &
 
 # Own checks beside it
 # The shift of the final netlist takes about nine minutes alone and ran
 # past ten on a loaded machine in run 9, so it gets 30 minutes
-check scan_sim    $python tests/scan/run_scan.py --db "$build/flow/6_final.odb" --out "$build/scan-final" --timeout 1800 &
-check reset_sim   tests/reset/run_reset.sh "$build/reset"
-check size        env CFR_STAGE=6_final CFR_BUILD="$build/flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
+check scan_sim    $python tests/scan/run_scan.py --db "$flow/6_final.odb" --out "$build/scan-$name" --timeout 1800 &
+check reset_sim   tests/reset/run_reset.sh "$build/reset-$name" "$sources"
+check size        env CFR_STAGE=6_final CFR_BUILD="$flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
                     openroad -no_init -no_splash -exit flow/report_size.tcl
 check floorplan   $python flow/check_floorplan.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" \
-                    --floorplan "$build/flow/2_floorplan.def" --placed "$build/flow/6_final.def"
-check clock_tree  grep -q "clock_report: PASS" "$build/flow/reports/clock.rpt"
+                    --floorplan "$build/flow/2_floorplan.def" --placed "$flow/6_final.def"
+check clock_tree  grep -q "clock_report: PASS" "$flow/reports/clock.rpt"
 # With SIGNOFF_VIEWS_RC set, the views are being written beside this
 # script: the check waits up to an hour for their exit status, and fails
 # on any but 0
@@ -69,7 +75,7 @@ liberty_models() {
     status=$(cat "$views_rc")
     if [ "$status" != 0 ]; then echo "signoff.sh: writing the views failed (exit $status)"; return 1; fi
   fi
-  $python flow/check_models.py --views "$build/flow/views" --spef "$build/flow/6_final.spef" --out "$build/models"
+  $python flow/check_models.py --views "$flow/views" --spef "$flow/6_final.spef" --out "$build/models-$name"
 }
 check liberty_models liberty_models
 wait

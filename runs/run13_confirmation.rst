@@ -15,7 +15,7 @@ the ECO stages of commit cbde166, which load SS, TT and FF and write and
 read a SPEF for each. Commit c942154 differs from run 12's c848e8c only
 in documents and the ``make docs`` check. Every stage ran at the thread
 counts of ``flow/settings.tcl`` (8, detailed route 12), and no other job
-ran on the machine beside it. The run took 4 hours 30 minutes (16,189 s)to the end of the
+ran on the machine beside it. The run took 4 hours 30 minutes (16,189 s) to the end of the
 sign-off, and the command returned 0.
 
 .. table:: Stage times of runs 11, 12 and 13

@@ -1,0 +1,418 @@
+# ------------------------------------------------------------------
+# rev1_eco.tcl : revision 1 gates on the release 1.1 layout
+# ------------------------------------------------------------------
+
+set ::cfr_corners {ss tt ff}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+
+read_db $::env(CFR_ECO_START)
+read_constraints
+set_propagated_clock [all_clocks]
+source $build/rev1_logic.tcl
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+# Parasitics of the start layout, where it has them
+set start_spef [expr {[info exists ::env(CFR_ECO_SPEF)] ? $::env(CFR_ECO_SPEF) : ""}]
+proc read_start_parasitics {} {
+  global start_spef
+  if {$start_spef eq ""} { return }
+  foreach corner $::cfr_corners {
+    read_spef -corner $corner $start_spef
+  }
+}
+
+proc report_eco {title} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack -min]
+  puts [format "rev1_eco: %s, setup %.1f ps, hold %.1f ps, %d slew, %d capacitance misses" \
+          $title $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# ==================================================================
+# Start layout
+# ==================================================================
+
+# Fillers and decaps are set aside while the new cells are placed,
+# and those that the new cells do not overlap are put back as they were
+set filler_masters {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+set start_fillers {}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $filler_masters} {
+    lappend start_fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  } else {
+    dict set start_cells [$inst getName] [list $master {*}[$inst getLocation]]
+  }
+}
+puts "rev1_eco: [dict size $start_cells] start cells, [llength $start_fillers] fillers"
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set start_nets [$net getName] [net_pins $net] }
+}
+
+set routed [grt::have_routes]
+if {$routed} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+read_start_parasitics
+report_eco "start layout"
+
+# ==================================================================
+# Registers that the gates read and drive
+# ==================================================================
+
+# Register names match the RTL's. Gate and net names do not, so every
+# gate input is a register's QN or the net on its D pin.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9_]*$} [$inst getName] -> register]} {
+    set register [string map {\\[ [ \\] ]} $register]
+    if {[dict exists $registers $register]} { error "rev1_eco: register $register appears twice" }
+    dict set registers $register $inst
+  }
+}
+
+# Port of the gate block, then the register of each bit (%d is the bit)
+set port_registers {
+  parse_ready         u_config/parse_ready
+  valid_pin           u_config/valid_pin
+  valid_prev          u_config/valid_prev
+  instance_pin        u_config/instance_pin
+  reset_pin           u_config/reset_pin
+  config_rst          u_config/rst_local
+  data_pin            u_config/data_pin[%d]
+  parse_active        u_config/parse_active
+  parse_count         u_config/parse_count[%d]
+  parse_length        u_config/parse_length[%d]
+  parse_opcode        u_config/parse_opcode[%d]
+  parse_argument      u_config/parse_argument[%d]
+  parse_read          u_config/parse_read
+  request_blocked     u_config/request_blocked
+  response_busy       u_config/response_busy
+  response_shift      u_config/response_shift[%d]
+  select_ident        u_config/select_shared[0]
+  branch0_rst         u_branch0/rst_local
+  branch1_rst         u_branch1/rst_local
+  parse_address_error u_config/parse_address_error
+  framing_error_late  u_config/framing_error_late
+  ident_bit           u_config/response_shift[8]
+  count_low           u_config/count_low[%d]
+  count_high          u_config/count_high[%d]
+  count_low_full      u_config/count_low_full[%d]
+  peaks_0             u_branch0/u_engine_alloc/peaks[%d]
+  peaks_missed_0      u_branch0/u_engine_alloc/peaks_missed[%d]
+  samples_clipped_0   u_branch0/u_gain_combine/samples_clipped[%d]
+  peaks_1             u_branch1/u_engine_alloc/peaks[%d]
+  peaks_missed_1      u_branch1/u_engine_alloc/peaks_missed[%d]
+  samples_clipped_1   u_branch1/u_gain_combine/samples_clipped[%d]
+}
+
+proc port_register {port bit} {
+  global port_registers registers
+  if {![regexp {^(.*)_(qn|d|next)$} $port -> base kind]} { error "rev1_eco: port $port has no kind" }
+  set register [format [dict get $port_registers $base] $bit]
+  if {![dict exists $registers $register]} { error "rev1_eco: no register $register for $port\[$bit\]" }
+  list [dict get $registers $register] $kind
+}
+
+# Flip-flops with QN store the D value, so QN is the inverted register
+proc register_pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} { error "rev1_eco: [$inst getName] ([[$inst getMaster] getName]) has no pin $name" }
+  return $iterm
+}
+
+# ==================================================================
+# Gates
+# ==================================================================
+
+# Yosys net numbers of the block's ports and of its inner nets
+set nets [dict create]
+set drives {}
+foreach entry $eco_ports {
+  lassign $entry port direction bit number
+  lassign [port_register $port $bit] inst kind
+  if {$direction eq "input"} {
+    set pin [expr {$kind eq "qn" ? "QN" : "D"}]
+    set net [[register_pin $inst $pin] getNet]
+    if {$net eq "NULL"} { error "rev1_eco: [$inst getName]/$pin is unconnected" }
+    if {[dict exists $nets $number] && [dict get $nets $number] ne $net} {
+      error "rev1_eco: net $number stands for two nets"
+    }
+    dict set nets $number $net
+  } else {
+    lappend drives [list $inst $number]
+  }
+}
+
+set added {}
+foreach entry $eco_cells {
+  lassign $entry number master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "rev1_eco: no master $master_name" }
+  set inst [odb::dbInst_create $block $master rev1_gate_$number]
+  lappend added $inst
+  foreach {pin number} $pins {
+    if {$number in {0 1}} { error "rev1_eco: rev1_gate_$number pin $pin is tied to a constant" }
+    if {![dict exists $nets $number]} {
+      dict set nets $number [odb::dbNet_create $block rev1_net_$number]
+    }
+    [$inst findITerm $pin] connect [dict get $nets $number]
+  }
+}
+
+# Each changed register takes its D pin from the gates
+foreach pair $drives {
+  lassign $pair inst number
+  if {![dict exists $nets $number]} { error "rev1_eco: next state $number of [$inst getName] has no driver" }
+  set d [register_pin $inst D]
+  $d disconnect
+  $d connect [dict get $nets $number]
+}
+puts "rev1_eco: [llength $added] gates added, [llength $drives] D pins moved onto them"
+
+# ==================================================================
+# Placement of the new cells
+# ==================================================================
+
+# Start places at the mean of the start cells that each gate reaches
+# through its nets, repeated so that gates between gates settle too
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set core [$block getCoreArea]
+set places [dict create]
+foreach inst $added {
+  dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set name [$neighbour getName]
+        if {[dict exists $places $name]} {
+          lassign [dict get $places $name] x y
+        } else {
+          lassign [cell_centre $neighbour] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} { dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+  }
+}
+foreach inst $added {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Fillers come out, every start cell is locked, and the legaliser may
+# move only the new cells. A failed legalisation stops the stage.
+proc legalise {cells} {
+  global block
+  set free [dict create]
+  foreach inst $cells { dict set free [$inst getName] 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$failed} { error "rev1_eco: legalisation failed ($message)" }
+}
+
+foreach entry $start_fillers {
+  odb::dbInst_destroy [$block findInst [lindex $entry 0]]
+}
+legalise $added
+
+# ==================================================================
+# Repair of the new nets
+# ==================================================================
+
+# Start cells keep their masters and places, and start nets keep their
+# pins. The repair may size the new gates and buffer the new nets.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
+}
+if {$routed} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+read_start_parasitics
+report_eco "gates placed"
+
+repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 3
+report_eco "after repair"
+
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lassign [dict get $start_cells [$inst getName]] master x y
+    if {[[$inst getMaster] getName] ne $master || [list {*}[$inst getLocation]] ne [list $x $y]} {
+      error "rev1_eco: start cell [$inst getName] changed"
+    }
+  } else {
+    lappend new_cells $inst
+  }
+}
+legalise $new_cells
+check_placement -verbose
+
+# Fillers that no new cell overlaps go back as they were, and new ones
+# fill what is left
+set taken [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set removed {}
+foreach entry $start_fillers {
+  lassign $entry name master_name x y orient status
+  set master [$db findMaster $master_name]
+  set x_end [expr {$x + [$master getWidth]}]
+  set overlap 0
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} { set overlap 1; break }
+    }
+  }
+  if {$overlap} {
+    lappend removed $name
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+filler_placement -prefix REV1_FILLER_ $filler_masters
+global_connect
+check_placement -verbose
+puts "rev1_eco: [llength $new_cells] new cells, $restored fillers kept, [llength $removed] removed"
+
+set fh [open $build/rev1_eco_cells.txt w]
+foreach inst $new_cells { puts $fh "added [$inst getName] [[$inst getMaster] getName]" }
+foreach name $removed { puts $fh "removed $name" }
+close $fh
+write_db $build/7_1_gates.odb
+
+if {!$routed} {
+  puts "rev1_eco: the start layout has no route, so the stage ends after placement"
+  exit
+}
+
+# ==================================================================
+# Incremental route
+# ==================================================================
+
+# Wires come off every net whose pins changed
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+  lappend touched $name
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "rev1_eco: [llength $touched] nets rerouted"
+
+global_route -end_incremental
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
+    error "rev1_eco: $name has no route guide"
+  }
+}
+
+# Non-default rules come off the untouched nets for the route, as in
+# the release 1.1 ECO route: read back from the database, the tree's
+# double spacing shows markers at its buffers' pins.
+set rules {}
+set rerouted [dict create]
+foreach name $touched { dict set rerouted $name 1 }
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+    lappend rules [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+
+set_thread_count $route_threads
+detailed_route \
+  -output_drc $build/logs/rev1_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+foreach pair $rules {
+  [lindex $pair 0] setNonDefaultRule [lindex $pair 1]
+}
+
+check_antennas
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+set drc_count 0
+if {[file exists $build/logs/rev1_route_drc.rpt]} {
+  set fh [open $build/logs/rev1_route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $fh]]
+  close $fh
+}
+puts "rev1_eco: detailed route left $drc_count violations"
+
+write_db $build/7_2_route.odb
+if {$drc_count} { error "the revision 1 route left $drc_count violations" }
