@@ -265,7 +265,9 @@ The covering runs are those of the revision 1 testbench.
        counted once in revision 1, but as a too long READ_CLEAR rather
        than as an unknown opcode.
      - minor
-     - The model takes the revision from each case, and the runs of
-       revision 1 use cases generated at revision 1. The unknown opcode
-       and the short and long 0x6 packets are sent by the read_clear run.
-     - every revision 1 run, reset simulation
+     - The model takes the revision from each case. Every run of
+       revision 1 uses a twin of its release 1.1 case generated at
+       revision 1, and the reset simulation of revision 1 expects the
+       field. The short and long 0x6 packets at count registers are sent
+       by the read_clear run.
+     - every revision 1 run, reset simulation of revision 1

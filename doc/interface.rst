@@ -236,7 +236,7 @@ The shared registers follow.
    Address  Name               Mode  Reset        Contents
    =======  =================  ====  ===========  =====================================
    0x20     IDENT              ro    see text     bits 3:0 instance, bits 7:4 ENGINES,
-                                                 bits 11:8 revision
+                                                  bits 11:8 revision
    0x21     PACKET_ERRORS      ro    0            dropped packets
    0x22     WINDOW_REJECTS     ro    0            rejected window writes
    0x23     READS_DROPPED      ro    0            read requests during a response
@@ -286,10 +286,17 @@ READ_CLEAR meets another request or event are listed below.
                                                PACKET_ERRORS, nothing cleared
    packet with a word on the lane at an edge   lost and not counted (section 4),
    from L to k + 3                             nothing cleared
+   accepted at an edge from L − 7 to L − 1     the response is cut after the word at
+                                               edge L (section 4), and the reset clears
+                                               every count register
    first packet accepted after a reset         handled as any other, the response
                                                carries the events since the reset
    another instance field                      skipped, nothing cleared
    ==========================================  ==========================================
+
+Adjacent samples are never both peaks, so only SAMPLES_CLIPPED can count
+at both E and E + 1. The lane is low at edge E, so the lane counters count
+at E + 1 at the earliest.
 
 Each READ_CLEAR clears one register of one branch. A READ_CLEAR of a
 branch 1 register that completes within the response of a branch 0

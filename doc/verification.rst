@@ -100,6 +100,51 @@ The runs are listed in the table below.
 
 The runs add up to 123,928 edges and 6.2 MB of case files.
 
+Revision 1 has its own list of twelve runs, in ``design_rev1.json``. Every
+release 1.1 run reads IDENT, whose revision field reads 1 in revision 1,
+so each run NAME has a twin NAME_rev1 with the same stimulus and the
+expected outputs of revision 1. The generator asserts that a twin differs
+from its release run in bit 8 of the IDENT responses alone. The readback
+run has no twin, because the read_clear run starts with its stimulus
+unchanged, and the generator asserts that the outputs up to that point are
+those of readback under revision 1. The read_clear run then sends
+READ_CLEAR in traffic on both branches. A probe pass of the model finds
+the edges at which PEAKS, PEAKS_MISSED and SAMPLES_CLIPPED count, and a
+clear of each register is placed so that its own count falls at E − 1, E
+or E + 1 alone. Adjacent samples are never both peaks, so only
+SAMPLES_CLIPPED counts at E and E + 1 together, and four such clears are
+placed so that their responses end in each value of the two low bits.
+Each clear is followed by a READ_REG at E + 9, the first free edge, and
+the generator checks both values against the counts in the trace. The
+lane is low at E, so the lane counters count at E + 1 (PACKET_ERRORS),
+E + 2 (READS_DROPPED) and E + 4 (WINDOW_REJECTS) at the earliest. The
+revision 1 runs are listed below.
+
+.. table:: Runs of revision 1
+
+   =================  ========  =======  ======================================================
+   Run                Instance  Edges    Content
+   =================  ========  =======  ======================================================
+   read_clear         9         9,183    The readback stimulus, then READ_CLEAR in traffic:
+                                         counts at E − 1, E and E + 1 of every count
+                                         register, drops and errors on both sides of the
+                                         clear, clears dropped in a response, the 17
+                                         registers that do not count, 11 unmapped
+                                         addresses, opcode 0x6 in two and three words,
+                                         another instance, clears lost at L and at k + 3,
+                                         a clear at k + 4, a window write lost at L, a
+                                         response cut by reset, and two successive clears
+                                         of three registers.
+   NAME_rev1          as NAME   as NAME  The stimulus of NAME under revision 1 (eleven runs).
+                                         IDENT reads 1 in bits 11:8. In packets_rev1 the
+                                         three-word packet with opcode 0x6 counts once, as
+                                         too long.
+   =================  ========  =======  ======================================================
+
+The revision 1 runs add up to 129,545 edges and 6.4 MB of case files.
+Wrap at 2^32 and the clear of the shared counters' high half are not
+reached by any run. No READ_CLEAR is sent during a READ_HIST response.
+
 The histogram run drives the same fill into both branches, in parallel. It
 sends 256 rounds of one sample per bin, so that every low counter reaches
 255 and all 128 bins carry within 128 clocks. Runs of exactly 256 samples
@@ -277,6 +322,8 @@ edge at which a packet ends.
    PACKET_ERRORS               header edge for an unknown opcode, low edge for a
                                short packet, edge h + L for a long one, E for an
                                address error
+   READ_CLEAR (revision 1)     as READ_REG, and a count register restarts ahead
+                               of the events of edge E
    PEAKS, PEAKS_MISSED         edge n + 13
    SAMPLES_CLIPPED             edge m + 52
    POWER_PRE, POWER_POST       edges n + 5 and n + 57 for the last sample n
@@ -310,6 +357,10 @@ runs depend on the ones marked checked.
   the 128-clock sweep (checked by reads at k + 4 and one edge after a clear).
 - Window SRAM contents survive a reset. Edges before a reset count as
   disabled for the window write check.
+- In revision 1 a three-word packet with opcode 0x6 counts in
+  PACKET_ERRORS at h + 1, as too long, where release 1.1 counts it at h as
+  an unknown opcode. No read can fall between the two edges (checked in
+  packets_rev1).
 - ``sat16`` never limits, because no gain exceeds 1.0. The corner run shows
   -32768 at unity gain and at gains near one half.
 - One Newton step leaves the clip up to 6.8 LSB under T and about 1 LSB over
@@ -339,7 +390,9 @@ The files of each run are listed below.
                                                     edge
    meta.hex                 8 8 8 8 8 8 8           one: instance_id, edges, count_tx0,
                                                     count_tx1, cfg_words, cfg_packets,
-                                                    flags (bit 0 measures throughput)
+                                                    flags (bit 0 measures throughput,
+                                                    bits 11:8 the revision as in IDENT,
+                                                    0 for release 1.1)
    expected_tx0.hex         4 4                     one per valid output sample of
                                                     branch 0 in order: out_i, out_q
    expected_tx1.hex         4 4                     the same for branch 1

@@ -37,7 +37,12 @@ WRITE_WINDOW = 0x2
 READ_REG     = 0x3
 READ_HIST    = 0x4
 CLEAR_HIST   = 0x5
+READ_CLEAR   = 0x6
 PACKET_WORDS = {WRITE_REG: 3, WRITE_WINDOW: 3, READ_REG: 1, READ_HIST: 1, CLEAR_HIST: 1}
+
+# Revisions: 0 is release 1.1, 1 adds READ_CLEAR
+REVISIONS      = (0, 1)
+REVISION_WORDS = {0: PACKET_WORDS, 1: {**PACKET_WORDS, READ_CLEAR: 1}}
 
 # Branch register offsets
 CONTROL         = 0x0
@@ -59,6 +64,11 @@ IDENT          = 0x20
 PACKET_ERRORS  = 0x21
 WINDOW_REJECTS = 0x22
 READS_DROPPED  = 0x23
+
+# Registers that READ_CLEAR restarts, by address and model field
+BRANCH_COUNTS = {PEAKS: "peaks", PEAKS_MISSED: "missed", SAMPLES_CLIPPED: "clipped"}
+SHARED_COUNTS = {PACKET_ERRORS: "packet_errors", WINDOW_REJECTS: "window_rejects",
+                 READS_DROPPED: "reads_dropped"}
 
 # Update edges after the sample edge n
 PEAK_COUNT_DELAY = 13
@@ -268,8 +278,12 @@ class Response:
 
 class CfrModel:
 
-    def __init__(self, instance, trace=False, preloads=()):
+    def __init__(self, instance, trace=False, preloads=(), revision=0):
+        if revision not in REVISIONS:
+            raise ModelError("revision %d is not modelled" % revision)
         self.instance = instance & 0xF
+        self.revision = revision
+        self.packet_words = REVISION_WORDS[revision]
         self.trace = trace
         self.edge = 0
         self.preloads = {}
@@ -538,7 +552,7 @@ class CfrModel:
                 return
             if data >> 12 != self.instance:
                 self.parser = "skip"
-            elif (data >> 8) & 0xF not in PACKET_WORDS:
+            elif (data >> 8) & 0xF not in self.packet_words:
                 self._packet_error()
                 self.parser = "skip"
             else:
@@ -546,7 +560,7 @@ class CfrModel:
                 self.parser = "collect"
             return
 
-        length = PACKET_WORDS[(self.words[0] >> 8) & 0xF]
+        length = self.packet_words[(self.words[0] >> 8) & 0xF]
         if valid:
             self.words.append(data)
             if len(self.words) > length:
@@ -573,7 +587,7 @@ class CfrModel:
         elif opcode == WRITE_WINDOW:
             word = ((words[1] & 0xFFF) << 16) | words[2]
             self._write_window(end, (argument >> 6) & 1, argument & 0x3F, word)
-        elif opcode == READ_REG:
+        elif opcode in (READ_REG, READ_CLEAR):
             if not self._mapped(argument):
                 self._packet_error()
             elif self._response_busy(end):
@@ -582,6 +596,8 @@ class CfrModel:
                 value = self._read_register(end, argument)
                 data = [(value >> shift) & 0xFFFF for shift in (48, 32, 16, 0)]
                 self.response = Response(end + RESPONSE_DELAY - 1, [header] + data)
+                if opcode == READ_CLEAR:
+                    self._clear_count(argument)
         elif opcode == READ_HIST:
             if self._response_busy(end):
                 self.reads_dropped = (self.reads_dropped + 1) & MASK32
@@ -625,9 +641,17 @@ class CfrModel:
             return address & 0xF < BRANCH_REGISTERS
         return IDENT <= address <= READS_DROPPED
 
+    def _clear_count(self, address):
+        # The clear lands ahead of this edge's events, which therefore
+        # count in the restarted register and not in the response.
+        if address in SHARED_COUNTS:
+            setattr(self, SHARED_COUNTS[address], 0)
+        elif address >> 4 in (0, 1) and address & 0xF in BRANCH_COUNTS:
+            setattr(self.branches[address >> 4], BRANCH_COUNTS[address & 0xF], 0)
+
     def _read_register(self, end, address):
         if address == IDENT:
-            return (ENGINES << 4) | self.instance
+            return (self.revision << 8) | (ENGINES << 4) | self.instance
         if address == PACKET_ERRORS:
             return self.packet_errors
         if address == WINDOW_REJECTS:
@@ -699,6 +723,18 @@ class CfrModel:
 
 STIMULUS_WIDTHS = (1, 1, 4, 4, 1, 4, 4, 1, 4)
 
+# meta.hex flags: bit 0 throughput, bits 11:8 revision (0 for release 1.1)
+THROUGHPUT_FLAG = 0x1
+REVISION_SHIFT  = 8
+
+
+def revision_of(flags):
+    return (flags >> REVISION_SHIFT) & 0xF
+
+
+def case_flags(throughput, revision):
+    return (THROUGHPUT_FLAG if throughput else 0) | (revision << REVISION_SHIFT)
+
 
 def read_hex(path, fields):
     lines = Path(path).read_text().splitlines()
@@ -713,8 +749,8 @@ def read_hex(path, fields):
     return records
 
 
-def run(instance, rows, preloads=()):
-    model = CfrModel(instance, preloads=preloads)
+def run(instance, rows, preloads=(), revision=0):
+    model = CfrModel(instance, preloads=preloads, revision=revision)
     tx = ([], [])
     words = []
     packets = []
@@ -736,14 +772,14 @@ def run(instance, rows, preloads=()):
 def check_case(folder):
     folder = Path(folder)
     meta = read_hex(folder / "meta.hex", 7)[0]
-    instance, edges, count0, count1, word_count, packet_count, _ = meta
+    instance, edges, count0, count1, word_count, packet_count, flags = meta
     rows = read_hex(folder / "stimulus.hex", len(STIMULUS_WIDTHS))
     if len(rows) != edges:
         raise ModelError("%s: %d stimulus lines, meta.hex gives %d" % (folder, len(rows), edges))
     preloads = []
     if (folder / "preload.hex").exists():
         preloads = read_hex(folder / "preload.hex", 3)
-    _, tx, words, packets = run(instance, rows, preloads)
+    _, tx, words, packets = run(instance, rows, preloads, revision_of(flags))
 
     expected = (read_hex(folder / "expected_tx0.hex", 2)[:count0],
                 read_hex(folder / "expected_tx1.hex", 2)[:count1])

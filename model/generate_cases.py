@@ -136,9 +136,10 @@ def bin_lower_edge(index):
 
 class Case:
 
-    def __init__(self, name, instance, seed, throughput=False):
+    def __init__(self, name, instance, seed, throughput=False, revision=0):
         self.name = name
         self.instance = instance
+        self.revision = revision
         self.rng = random.Random(seed)
         self.throughput = throughput
         self.rows = []
@@ -219,6 +220,14 @@ class Case:
     def read_at(self, address, end):
         return self.read(address, at=end - 1)
 
+    def read_clear(self, address, at=None, instance=None):
+        end = self.packet([self.header(cfr.READ_CLEAR, address, instance)], at)
+        self.cfg_at = max(self.cfg_at, end + READ_SPACING)
+        return end
+
+    def read_clear_at(self, address, end, instance=None):
+        return self.read_clear(address, at=end - 1, instance=instance)
+
     def read_hist(self, branch, at=None):
         end = self.packet([self.header(cfr.READ_HIST, branch)], at)
         self.cfg_at = max(self.cfg_at, end + HIST_SPACING)
@@ -262,7 +271,8 @@ class Case:
             if self.junk_lane and not row[7]:
                 row[8] = self.rng.getrandbits(16)
 
-        model = cfr.CfrModel(self.instance, trace=True, preloads=self.preloads)
+        model = cfr.CfrModel(self.instance, trace=True, preloads=self.preloads,
+                             revision=self.revision)
         self.tx = ([], [])
         self.words = []
         self.packets = []
@@ -295,6 +305,13 @@ class Case:
     def read_value(self, end):
         return self.response(end + cfr.RESPONSE_DELAY)[0]
 
+    def reply(self, end):
+        # register value read by the request that ended at end, None if dropped
+        for start, length, _ in self.packets:
+            if start == end + cfr.RESPONSE_DELAY:
+                return self.read_value(end) if length == 5 else None
+        return None
+
     def read_bins(self, end):
         # counts of the READ_HIST response to the request that ended at end
         for start, length, first in self.packets:
@@ -323,7 +340,7 @@ class Case:
              ["%08x %04x" % (start, length) for start, length, _ in self.packets],
              "00000000 0000")
         meta = (self.instance, len(self.rows), len(self.tx[0]), len(self.tx[1]),
-                len(self.words), len(self.packets), 1 if self.throughput else 0)
+                len(self.words), len(self.packets), cfr.case_flags(self.throughput, self.revision))
         emit("meta.hex", [" ".join("%08x" % value for value in meta)], None)
         if self.preloads:
             emit("preload.hex",
@@ -728,8 +745,7 @@ def run_packets():
     return case
 
 
-def run_readback():
-    case = Case("readback", instance=9, seed=707)
+def readback_traffic(case):
     case.setup()
     case.write(cfr.AMPLITUDE, 9000)
     case.write(cfr.CONTROL, control(enable=True, histogram=True))
@@ -788,6 +804,12 @@ def run_readback():
     case.write(0x10 + cfr.CONTROL, 0xFFFFFFF0)
     case.read(0x10 + cfr.CONTROL)
     case.extend(case.cfg_at + 16)
+    return ends, last
+
+
+def run_readback():
+    case = Case("readback", instance=9, seed=707)
+    ends, last = readback_traffic(case)
 
     model = case.finish()
     assert model.reads_dropped == 3, model.reads_dropped
@@ -1316,25 +1338,339 @@ def run_corners():
     return case
 
 
+# ------------------------------------------------------------------
+# Revision 1
+# ------------------------------------------------------------------
+
+def twin(case):
+    # the same stimulus, expected under revision 1
+    revised = Case(case.name + "_rev1", case.instance, seed=0, throughput=case.throughput,
+                   revision=1)
+    revised.rows = [list(row) for row in case.rows]
+    revised.preloads = list(case.preloads)
+    revised.finish()
+    return revised
+
+
+def ident_changes(release, revised, whole=True):
+    # Release 1.1 traffic under revision 1 may differ only in the revision
+    # field of IDENT. With whole=False the release run need only be a prefix.
+    for branch in (0, 1):
+        size = len(release.tx[branch])
+        assert revised.tx[branch][:size] == release.tx[branch], (revised.name, branch)
+        assert not whole or len(revised.tx[branch]) == size, (revised.name, branch)
+    assert not whole or len(revised.packets) == len(release.packets), revised.name
+    ident = release.header(cfr.READ_REG, cfr.IDENT)
+    changed = 0
+    for old, new in zip(release.packets, revised.packets):
+        assert old[:2] == new[:2], (revised.name, old, new)
+        before = release.words[old[2]:old[2] + old[1]]
+        after = revised.words[new[2]:new[2] + new[1]]
+        if before[0] == ident and len(before) == 5:
+            assert after[:4] == before[:4] and after[4] == before[4] | 0x100, (revised.name, old)
+            changed += 1
+        else:
+            assert after == before, (revised.name, old)
+    assert changed > 0, revised.name
+    return changed
+
+
+def count_events(model, branch, first, last):
+    # edges at which the counters of a branch count, for samples accepted
+    # from edge first and counts before edge last
+    traces = model.traces[branch]
+    events = {cfr.PEAKS: [], cfr.PEAKS_MISSED: [], cfr.SAMPLES_CLIPPED: []}
+    for n, sample in sorted(traces.items()):
+        if n < first:
+            continue
+        if sample.engine is not None:
+            events[cfr.PEAKS].append(n + cfr.PEAK_COUNT_DELAY)
+            if sample.engine < 0:
+                events[cfr.PEAKS_MISSED].append(n + cfr.PEAK_COUNT_DELAY)
+        if sample.enable and sample.clip < sample.window:
+            events[cfr.SAMPLES_CLIPPED].append(n + cfr.CLIP_COUNT_DELAY)
+    return {register: [e for e in edges if e < last] for register, edges in events.items()}
+
+
+# Counter events relative to the READ_CLEAR edge E. Adjacent samples are
+# never both peaks, so only SAMPLES_CLIPPED can count at E and E + 1.
+EDGE_CASES = [(register, offsets) for register in (cfr.PEAKS, cfr.PEAKS_MISSED)
+              for offsets in ((-1,), (0,), (1,))]
+EDGE_CASES += [(cfr.SAMPLES_CLIPPED, offsets) for offsets in ((-1,), (0,), (1,), (0, 1), (0, 1))]
+
+LOST_TAP = 28
+UNMAPPED = (0x0B, 0x0F, 0x1B, 0x1F, 0x24, 0x29, 0x31, 0x48, 0x98, 0xA1, 0xFF)
+STATIC   = (cfr.CONTROL, cfr.AMPLITUDE, cfr.RATIO, cfr.FLOOR)
+FOREIGN  = 3
+
+
+def run_read_clear():
+    case = Case("read_clear", instance=9, seed=707, revision=1)
+    readback_traffic(case)
+    replayed = len(case.rows)
+
+    # RATIO is not used in manual mode, so every bit can be set and read back
+    case.write(cfr.RATIO, 0xFFFF)
+    case.write(0x10 + cfr.RATIO, 0x7FFF)
+    case.write(cfr.AMPLITUDE, 9000)
+    case.write(cfr.CONTROL, control(enable=True))
+    case.write(0x10 + cfr.AMPLITUDE, 10000)
+    case.write(0x10 + cfr.CONTROL, control(enable=True, shape=1))
+    start = case.cfg_at + 4
+    length = 5200
+    for branch in (0, 1):
+        values = noise(case.rng, length, 2500)
+        for index in range(30, length - 50, 47):
+            add_pulse(values, index, 16000, case.rng.uniform(0, 2 * math.pi))
+        for index in range(140, length - 100, 290):
+            for offset in (0, 7, 14, 21, 28):
+                add_pulse(values, index + offset, 18000, case.rng.uniform(0, 2 * math.pi), 1.0)
+        case.samples(branch, start, values)
+    stop = start + length
+
+    # Counter events around the clear edge on both branches. The clears of
+    # SAMPLES_CLIPPED with counts at E and E + 1 are chosen so that their
+    # responses end in all four values of the two low bits.
+    probe = case.finish()
+    events = [count_events(probe, branch, 0, stop + 60) for branch in (0, 1)]
+    cleared = {}
+    residues = set()
+
+    def held(branch, register, edge):
+        since = cleared.get((branch, register), 0)
+        return sum(1 for e in events[branch][register] if since <= e < edge)
+
+    def first_edge(branch, register, offsets):
+        found = set(events[branch][register])
+        for event in events[branch][register]:
+            edge = event - offsets[0]
+            if edge - 1 < case.cfg_at:
+                continue
+            if any((edge + o in found) != (o in offsets) for o in (-1, 0, 1)):
+                continue
+            if len(offsets) == 2 and held(branch, register, edge) % 4 in residues:
+                continue
+            return edge
+        raise ValueError("read_clear: no edge for %s on branch %d" % (offsets, branch))
+
+    pending = [(branch, register, offsets) for branch in (0, 1) for register, offsets in EDGE_CASES]
+    placed = []
+    while pending:
+        edge, item = min((first_edge(*item), item) for item in pending)
+        pending.remove(item)
+        branch, register, offsets = item
+        value = held(branch, register, edge)
+        if len(offsets) == 2:
+            residues.add(value % 4)
+        case.read_clear_at(0x10 * branch + register, edge)
+        case.read_at(0x10 * branch + register, edge + READ_SPACING)
+        cleared[(branch, register)] = edge
+        placed.append((branch, register, edge, value))
+
+    # dropped while a response is in flight, also across branches
+    busy = case.read(cfr.PEAKS)
+    case.read_clear_at(cfr.PEAKS, busy + 8)
+    kept = case.read_at(cfr.PEAKS, busy + 10)
+    clear0 = case.read_clear(cfr.SAMPLES_CLIPPED)
+    case.read_clear_at(0x10 + cfr.SAMPLES_CLIPPED, clear0 + 3)
+    clear1 = case.read_clear_at(0x10 + cfr.SAMPLES_CLIPPED, clear0 + 9)
+
+    # READS_DROPPED: drops at E - 2 and E + 2, then a dropped clear of itself
+    busy_drop = case.read(cfr.AMPLITUDE)
+    case.read_at(cfr.RATIO, busy_drop + 8)
+    drops = case.read_clear_at(cfr.READS_DROPPED, busy_drop + 10)
+    case.read_at(cfr.FLOOR, drops + 2)
+    case.read_clear_at(cfr.READS_DROPPED, drops + 8)
+    drops_after = case.read_at(cfr.READS_DROPPED, drops + 10)
+
+    # PACKET_ERRORS: errors at E - 2, E + 1, in flight, and a two-word clear of itself
+    short = case.packet([case.header(cfr.WRITE_REG, cfr.AMPLITUDE), 0])
+    errors = case.read_clear_at(cfr.PACKET_ERRORS, short + 2)
+    case.packet([case.header(0x7, 0)], at=errors + 1)
+    case.read_clear_at(0x24, errors + 4)
+    case.packet([case.header(cfr.READ_CLEAR, cfr.PACKET_ERRORS), 0], at=errors + 5)
+    errors_after = case.read_at(cfr.PACKET_ERRORS, errors + 9)
+
+    # WINDOW_REJECTS: rejects at E - 2 and E + 4, both branches enabled
+    rejected = case.window(0, 40, altered(40, 1))
+    rejects = case.read_clear_at(cfr.WINDOW_REJECTS, rejected + 2)
+    case.window(1, 41, altered(41, 2), at=rejects + 1)
+    rejects_after = case.read_at(cfr.WINDOW_REJECTS, rejects + 9)
+
+    # registers that do not count, IDENT among them
+    plain = []
+    for address in [0x10 * b + offset for b in (0, 1) for offset in range(cfr.PEAKS)] + [cfr.IDENT]:
+        plain.append((address, case.read_clear(address), case.read(address)))
+
+    # unmapped addresses, the first while a response is in flight
+    errors_before = case.read(cfr.PACKET_ERRORS)
+    unmapped = [errors_before]
+    for address in UNMAPPED:
+        unmapped.append(case.read_clear(address, at=unmapped[-1] + 1))
+    unmapped.pop(0)
+    errors_unmapped = case.read(cfr.PACKET_ERRORS)
+
+    # two and three words with opcode 0x6 clear nothing
+    long_before = [case.read(cfr.PEAKS), case.read(0x10 + cfr.SAMPLES_CLIPPED)]
+    case.packet([case.header(cfr.READ_CLEAR, cfr.PEAKS), 0])
+    case.packet([case.header(cfr.READ_CLEAR, 0x10 + cfr.SAMPLES_CLIPPED), 1, 2])
+    case.packet([case.header(cfr.READ_CLEAR, cfr.PEAKS), 0x0908, 0x0908])
+    long_after = [case.read(cfr.PEAKS), case.read(0x10 + cfr.SAMPLES_CLIPPED)]
+
+    # another instance, idle and while a response is in flight
+    foreign_before = case.read(0x10 + cfr.PEAKS)
+    case.read_clear_at(0x10 + cfr.PEAKS, foreign_before + 3, instance=FOREIGN)
+    case.read_clear(0x10 + cfr.PEAKS, instance=FOREIGN)
+    case.packet([case.header(cfr.READ_CLEAR, 0x10 + cfr.PEAKS, FOREIGN), 1, 2])
+    foreign_after = case.read(0x10 + cfr.PEAKS)
+    assert case.cfg_at < stop - 300, (case.cfg_at, stop)
+
+    # resets in traffic, both branches enabled again after each
+    def configure():
+        case.write(cfr.AMPLITUDE, 9000)
+        case.write(cfr.CONTROL, control(enable=True))
+        case.write(0x10 + cfr.AMPLITUDE, 10000)
+        case.write(0x10 + cfr.CONTROL, control(enable=True, shape=1))
+
+    # reset 1: a clear completes at L, one word at k + 2, a clear at k + 4
+    low1 = case.cfg_at + 20
+    case.read_clear_at(cfr.PEAKS, low1)
+    release1 = case.reset(low1, 8) + cfr.RESET_DEPTH
+    ignored = case.read_clear(cfr.PACKET_ERRORS, at=release1 - 2)
+    first1 = case.read_clear_at(cfr.PACKET_ERRORS, release1 + 1)
+    case.packet([case.header(0x7, 0)], at=first1 + 1)
+    first1_after = case.read_at(cfr.PACKET_ERRORS, first1 + 9)
+    configure()
+
+    # Reset 2 cuts a clear response after two words. A window write that
+    # branch 0 would accept completes at L, so it must be lost, and a
+    # clear is the first packet accepted after errors.
+    case.write(cfr.CONTROL, control(), at=case.cfg_at + 20)
+    cut = case.read_clear_at(0x10 + cfr.PEAKS, case.cfg_at + 200)
+    low2 = cut + cfr.RESPONSE_DELAY + 1
+    assert case.window(0, LOST_TAP, altered(LOST_TAP, 3), at=cut + 2) == low2
+    release2 = case.reset(low2, cfr.SHORTEST_RESET) + cfr.RESET_DEPTH
+    case.cfg_at = release2
+    case.packet([case.header(0x7, 0)])
+    case.packet([case.header(cfr.READ_REG, cfr.PEAKS), 0])
+    first2 = case.read_clear(cfr.PACKET_ERRORS)
+    configure()
+
+    # two successive clears add up to the free-running count
+    totals = (0x10 + cfr.PEAKS, cfr.SAMPLES_CLIPPED, cfr.PEAKS_MISSED)
+    rounds = []
+    for begin in (case.cfg_at + 300, case.cfg_at + 800):
+        rounds.append([case.read_clear_at(address, begin + READ_SPACING * index)
+                       for index, address in enumerate(totals)])
+    assert case.cfg_at < stop - 100, (case.cfg_at, stop)
+    case.final_reads()
+
+    case.finish()
+    readback = Case("readback", instance=9, seed=707)
+    readback_traffic(readback)
+    readback.finish()
+    assert ident_changes(readback, case, whole=False) == 3
+    assert all(start > replayed for start, _, _ in case.packets[len(readback.packets):])
+
+    assert residues == {0, 1, 2, 3}, residues
+    for branch, register, edge, value in placed:
+        assert case.reply(edge) == value, (branch, register, edge)
+        since = sum(1 for e in events[branch][register] if edge <= e < edge + READ_SPACING)
+        assert case.reply(edge + READ_SPACING) == since, (branch, register, edge)
+
+    assert case.reply(busy + 8) is None and case.reply(kept) >= case.reply(busy) > 0
+    assert case.reply(clear0 + 3) is None and case.reply(clear1) > 0
+
+    assert case.reply(busy_drop + 8) is None and case.reply(drops) >= 1
+    assert case.reply(drops + 2) is None and case.reply(drops + 8) is None
+    assert case.reply(drops_after) == 2
+
+    assert case.reply(errors) >= 1 and case.reply(errors + 4) is None
+    assert case.reply(errors_after) == 3
+
+    assert case.reply(rejects) >= 1 and case.reply(rejects_after) == 1
+
+    for address, cleared_at, read_at in plain:
+        value = case.reply(cleared_at)
+        if address & 0xF in STATIC or address == cfr.IDENT:
+            assert value == case.reply(read_at) and value > 0, hex(address)
+    assert case.reply(plain[-1][1]) == 0x139
+
+    assert all(case.reply(end) is None for end in unmapped)
+    assert case.reply(errors_unmapped) == case.reply(errors_before) + len(UNMAPPED)
+
+    assert all(after >= before > 0 for before, after in zip(map(case.reply, long_before),
+                                                             map(case.reply, long_after)))
+    assert case.reply(foreign_after) >= case.reply(foreign_before) > 0
+
+    assert case.reply(low1) is None and case.reply(ignored) is None
+    assert case.reply(first1) == 0 and case.reply(first1_after) == 1
+    cut_words = [words for first, words, _ in case.packets if first == cut + cfr.RESPONSE_DELAY]
+    assert cut_words == [2], cut_words
+    assert case.reply(first2) == 2
+
+    # the lost window word would have changed branch 0 outputs
+    model = case.model
+    traces = model.traces[0]
+    assert model.windows[0][LOST_TAP] == WORDS[LOST_TAP]
+    stored = [word & cfr.TAP_MASK for word in model.windows[0]]
+    lost = list(stored)
+    lost[LOST_TAP] = altered(LOST_TAP, 3) & cfr.TAP_MASK
+    claims = [n for n in peaks_of(model, 0) if n > release2 and traces[n].engine >= 0]
+    changed = 0
+    for m in range(release2, stop):
+        sample = traces.get(m)
+        if sample is None or not sample.enable:
+            continue
+        gains = []
+        for taps in (stored, lost):
+            smallest = cfr.GAIN_ONE
+            for n in claims:
+                if 0 <= m - n + cfr.HALF_WINDOW < cfr.TAPS:
+                    depth = cfr.GAIN_ONE - traces[n].clip
+                    smallest = min(smallest, cfr.window_gain(depth, taps[m - n + cfr.HALF_WINDOW]))
+            gains.append(min(smallest, sample.clip))
+        assert gains[0] == sample.gain, m
+        changed += (cfr.apply_gain(sample.i, gains[1]), cfr.apply_gain(sample.q, gains[1])) != sample.out
+    assert changed >= 10, changed
+
+    after_reset = [count_events(model, branch, release2, stop + 60) for branch in (0, 1)]
+    for index, address in enumerate(totals):
+        branch, register = address >> 4, address & 0xF
+        first, second = (case.reply(clears[index]) for clears in rounds)
+        total = sum(1 for e in after_reset[branch][register] if e < rounds[1][index])
+        assert first > 0 and second > 0 and first + second == total, (hex(address), first, second)
+    return case
+
+
 RUNS = [run_workload, run_isolated_peak, run_engine_exhaustion, run_threshold_adapt,
         run_mode_switch, run_packets, run_readback, run_histogram, run_histogram_preload,
         run_shapes, run_reset_traffic, run_corners]
 
 
+# Every release 1.1 run reads IDENT, so each gets a revision 1 twin, except
+# readback, whose stimulus read_clear replays under revision 1.
+TWINS = [run for run in RUNS if run is not run_readback]
+
+
 def main():
     names = set(sys.argv[1:])
     total = 0
-    for run in RUNS:
+    for run in RUNS + [run_read_clear]:
         name = run.__name__[4:]
         if names and name not in names:
             continue
-        case = run()
-        case.write_files()
-        total += len(case.rows)
-        print("%-18s %7d edges %6d %6d samples %5d words %3d responses"
-              % (case.name, len(case.rows), len(case.tx[0]), len(case.tx[1]),
-                 len(case.words), len(case.packets)))
-    print("%-18s %7d edges" % ("total", total))
+        cases = [run()]
+        if run in TWINS:
+            cases.append(twin(cases[0]))
+            ident_changes(cases[0], cases[1])
+        for case in cases:
+            case.write_files()
+            total += len(case.rows)
+            print("%-22s %7d edges %6d %6d samples %5d words %3d responses"
+                  % (case.name, len(case.rows), len(case.tx[0]), len(case.tx[1]),
+                     len(case.words), len(case.packets)))
+    print("%-22s %7d edges" % ("total", total))
 
 
 if __name__ == "__main__":
