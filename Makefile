@@ -218,6 +218,14 @@ write-views:
 	exit $$failed
 	@ls $(VIEWS_BUILD)/views
 
+# Hand-off SDC of both modes against the flow's own constraints, on the
+# final database and SPEF that the views were written from. It builds
+# nothing, so the views must already exist.
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/check_handoff_sdc.py --views $(VIEWS_BUILD)/views \
+	  --db $(VIEWS_BUILD)/6_final.odb --spef $(VIEWS_BUILD)/6_final.spef --out $(VIEWS_BUILD)/handoff-sdc
+
 # Leakage at TT and SS, for the datasheet
 .PHONY: leakage rev1-leakage
 LEAKAGE_RUN   = for corner in tt ss; do $(1) CFR_CORNER=$$corner $(OPENROAD) flow/report_leakage.tcl \

@@ -84,8 +84,10 @@ if {$side eq "flat"} {
   link_design cfr_wrapper
 }
 
+# The flow's own constraints, since the hand-off SDC names its reference
+# register by a pin that the model side does not have
 set ::clock_tree_built 1
-read_sdc $views/cfr_func.sdc
+read_sdc [file join [file dirname [info script]] .. constraints cfr_func.sdc]
 
 # The SDC's set_load is timed wrongly until the SPEF is read again
 if {$side eq "flat" && $::env(CFR_SPEF) ne "none"} {

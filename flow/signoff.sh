@@ -16,9 +16,9 @@ config=${3:-signoff/cfr.toml}
 flow=${4:-$build/flow}
 sources=${5:-.}
 python=${PYTHON_EXE:-python3}
-name=$(basename "$config" .toml)
-out=$build/signoff/${name}_full
-logs=$build/signoff/${name}_own
+level=$(basename "$config" .toml)
+out=$build/signoff/${level}_full
+logs=$build/signoff/${level}_own
 mkdir -p "$logs"
 summary=$logs/summary.txt
 : > "$summary"
@@ -53,8 +53,8 @@ check signoff sh -c "signoff run $config -j $jobs --out $out $record $release; t
 # Own checks beside it
 # The shift of the final netlist takes about nine minutes alone and ran
 # past ten on a loaded machine in run 9, so it gets 30 minutes
-check scan_sim    $python tests/scan/run_scan.py --db "$flow/6_final.odb" --out "$build/scan-$name" --timeout 1800 &
-check reset_sim   tests/reset/run_reset.sh "$build/reset-$name" "$sources"
+check scan_sim    $python tests/scan/run_scan.py --db "$flow/6_final.odb" --out "$build/scan-$level" --timeout 1800 &
+check reset_sim   tests/reset/run_reset.sh "$build/reset-$level" "$sources"
 check size        env CFR_STAGE=6_final CFR_BUILD="$flow" CFR_ROOT="$(pwd)" PLATFORM_DIR="$PLATFORM_DIR" \
                     openroad -no_init -no_splash -exit flow/report_size.tcl
 check floorplan   $python flow/check_floorplan.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" \
@@ -64,7 +64,7 @@ check clock_tree  grep -q "clock_report: PASS" "$flow/reports/clock.rpt"
 # script: the check waits up to an hour for their exit status, and fails
 # on any but 0
 views_rc=${SIGNOFF_VIEWS_RC:-}
-liberty_models() {
+views_written() {
   if [ -n "$views_rc" ]; then
     waited=0
     while [ ! -s "$views_rc" ]; do
@@ -75,9 +75,18 @@ liberty_models() {
     status=$(cat "$views_rc")
     if [ "$status" != 0 ]; then echo "signoff.sh: writing the views failed (exit $status)"; return 1; fi
   fi
-  $python flow/check_models.py --views "$flow/views" --spef "$flow/6_final.spef" --out "$build/models-$name"
 }
-check liberty_models liberty_models
+liberty_models() {
+  views_written || return 1
+  $python flow/check_models.py --views "$flow/views" --spef "$flow/6_final.spef" --out "$build/models-$level"
+}
+handoff_sdc() {
+  views_written || return 1
+  $python flow/check_handoff_sdc.py --views "$flow/views" --db "$flow/6_final.odb" \
+    --spef "$flow/6_final.spef" --out "$build/handoff-sdc-$level"
+}
+check liberty_models liberty_models &
+check handoff_sdc handoff_sdc
 wait
 
 # Only a last line that opens with the verdict SIGNOFF PASS passes. The
@@ -88,7 +97,7 @@ tail -n 1 "$logs/signoff.log" | grep -qE '^SIGNOFF PASS( |$)' || echo FAIL > "$l
 check latency     $python flow/bench_latency.py "$out/report.json"
 
 failed=0
-for name in signoff scan_sim reset_sim size floorplan clock_tree latency liberty_models; do
+for name in signoff scan_sim reset_sim size floorplan clock_tree latency liberty_models handoff_sdc; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo FAIL)
   [ "$status" = PASS ] || failed=1
   printf '%-16s %s\n' "$name" "$status" | tee -a "$summary"
