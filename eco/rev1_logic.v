@@ -69,7 +69,12 @@ module rev1_logic (
   output wire [31:0] samples_clipped_0_next,
   output wire [31:0] peaks_1_next,
   output wire [31:0] peaks_missed_1_next,
-  output wire [31:0] samples_clipped_1_next
+  output wire [31:0] samples_clipped_1_next,
+
+  // Clear of each count register, for a register whose D pin has no
+  // room for a gate and takes the clear at its reset instead
+  output wire [8:0]  clear_strobe,
+  output wire [8:0]  clear_keep
 );
 
   // Register values
@@ -137,6 +142,10 @@ module rev1_logic (
   wire clear_peaks_1   = clear_branch1 & (parse_argument[3:0] == 4'h8);
   wire clear_missed_1  = clear_branch1 & (parse_argument[3:0] == 4'h9);
   wire clear_clipped_1 = clear_branch1 & (parse_argument[3:0] == 4'hA);
+
+  assign clear_strobe = {clear_clipped_1, clear_missed_1, clear_peaks_1,
+                         clear_clipped_0, clear_missed_0, clear_peaks_0, clear_count};
+  assign clear_keep   = ~clear_strobe;
 
   // The two low bits restart at the count less the response value
   function automatic [1:0] restart(input [1:0] next, input clear);

@@ -152,14 +152,110 @@ proc register_pin {inst name} {
 }
 
 # ==================================================================
+# Counter bits that take the clear at their reset
+# ==================================================================
+
+# Bits 2 and up of each count register clear to 0. The gate at the D
+# pin costs about 15 ps at SS, so where the D pin has less than
+# gate_room of setup slack the clear joins the reset instead: the AND or
+# NOR gate that drives D and takes the register's reset gets a reset
+# that is also asserted by the clear. Its other inputs are left alone.
+set gate_room 30.0
+set counters {}
+foreach c {0 1 2} {
+  set bits {}
+  for {set i 2} {$i < 16} {incr i} { lappend bits u_config/count_low\[[expr {16 * $c + $i}]\] }
+  for {set i 0} {$i < 16} {incr i} { lappend bits u_config/count_high\[[expr {16 * $c + $i}]\] }
+  lappend bits u_config/count_low_full\[$c\]
+  lappend counters [list $c u_config/rst_local $bits]
+}
+set c 3
+foreach branch {0 1} {
+  foreach register {u_engine_alloc/peaks u_engine_alloc/peaks_missed u_gain_combine/samples_clipped} {
+    set bits {}
+    for {set i 2} {$i < 32} {incr i} { lappend bits u_branch$branch/$register\[$i\] }
+    lappend counters [list $c u_branch$branch/rst_local $bits]
+    incr c
+  }
+}
+
+# The reset value seen at an input pin, found through buffers and
+# inverters back to the reset register's QN: "rst", "rst_n" or ""
+proc reset_polarity {iterm reset} {
+  set net [$iterm getNet]
+  set inverted 1
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} { return "" }
+    set inst [$source getInst]
+    if {$inst eq $reset} {
+      if {[[$source getMTerm] getName] ne "QN"} { return "" }
+      return [expr {$inverted % 2 ? "rst_n" : "rst"}]
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    if {[string match INV* $master]} { incr inverted }
+    set input ""
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} { set input $other }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set reset_route [dict create]
+set reset_bits 0
+foreach counter $counters {
+  lassign $counter c reset_name bits
+  set reset [dict get $registers $reset_name]
+  foreach bit $bits {
+    set register [string map {\\[ [ \\] ]} $bit]
+    set inst [dict get $registers $register]
+    set slack [get_property [get_pins [$inst getName]/D] slack_max]
+    if {$slack >= $gate_room} continue
+    set driver [[[register_pin $inst D] getNet] getFirstOutput]
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[regexp {^AND[2-5]x} $master]} {
+      set wanted rst_n
+    } elseif {[regexp {^NOR[2-5]x} $master]} {
+      set wanted rst
+    } else {
+      puts [format "rev1_eco: %s has %.1f ps at D but its driver %s takes no reset" $register $slack $master]
+      continue
+    }
+    set found ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [reset_polarity $iterm $reset] eq $wanted} { set found $iterm; break }
+    }
+    if {$found eq ""} {
+      puts [format "rev1_eco: %s has %.1f ps at D but no reset input on %s" $register $slack $master]
+      continue
+    }
+    dict set reset_route $register [list $c $found $wanted]
+    incr reset_bits
+  }
+}
+unset_case_analysis [get_ports scan_en]
+puts "rev1_eco: $reset_bits counter bits take the clear at their reset"
+
+# ==================================================================
 # Gates
 # ==================================================================
 
 # Yosys net numbers of the block's ports and of its inner nets
 set nets [dict create]
 set drives {}
+set clear_nets [dict create]
 foreach entry $eco_ports {
   lassign $entry port direction bit number
+  if {$port in {clear_strobe clear_keep}} {
+    dict set clear_nets $port,$bit $number
+    continue
+  }
   lassign [port_register $port $bit] inst kind
   if {$direction eq "input"} {
     set pin [expr {$kind eq "qn" ? "QN" : "D"}]
@@ -170,7 +266,8 @@ foreach entry $eco_ports {
     }
     dict set nets $number $net
   } else {
-    lappend drives [list $inst $number]
+    set register [format [dict get $port_registers [regsub {_next$} $port {}]] $bit]
+    if {![dict exists $reset_route $register]} { lappend drives [list $inst $number] }
   }
 }
 
@@ -200,6 +297,63 @@ foreach pair $drives {
 }
 puts "rev1_eco: [llength $added] gates added, [llength $drives] D pins moved onto them"
 
+# One gate per reset net and counter: AND with the active-low clear
+# where the pin takes the active-low reset, OR with the clear where it
+# takes the reset
+set groups [dict create]
+dict for {register route} $reset_route {
+  lassign $route c iterm wanted
+  dict lappend groups [list [[$iterm getNet] getName] $c $wanted] $iterm
+}
+set number 0
+dict for {key iterms} $groups {
+  lassign $key net_name c wanted
+  if {$wanted eq "rst_n"} {
+    set master [$db findMaster AND2x2_ASAP7_75t_L]
+    set clear [dict get $nets [dict get $clear_nets clear_keep,$c]]
+  } else {
+    set master [$db findMaster OR2x2_ASAP7_75t_L]
+    set clear [dict get $nets [dict get $clear_nets clear_strobe,$c]]
+  }
+  set inst [odb::dbInst_create $block $master rev1_reset_$number]
+  set net [odb::dbNet_create $block rev1_reset_net_$number]
+  [$inst findITerm A] connect [$block findNet $net_name]
+  [$inst findITerm B] connect $clear
+  [$inst findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend added $inst
+  incr number
+}
+puts "rev1_eco: $number reset gates for [dict size $reset_route] counter bits"
+
+# Gates whose outputs no longer drive anything are swept
+set swept 0
+set changed 1
+while {$changed} {
+  set changed 0
+  set kept {}
+  foreach inst $added {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set net [$output getNet]
+    if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} {
+      lappend kept $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr swept
+    set changed 1
+  }
+  set added $kept
+}
+puts "rev1_eco: $swept unused gates swept, [llength $added] gates remain"
+
 # ==================================================================
 # Placement of the new cells
 # ==================================================================
@@ -216,8 +370,23 @@ set places [dict create]
 foreach inst $added {
   dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
+# A reset gate sits at the mean of the gates that it drives, since its
+# reset net spans the whole branch
+foreach inst $added {
+  if {![string match rev1_reset_* [$inst getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+  foreach iterm $loads {
+    lassign [cell_centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set places [$inst getName] [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $added {
+    if {[string match rev1_reset_* [$inst getName]]} continue
     set sum_x 0.0
     set sum_y 0.0
     set count 0
