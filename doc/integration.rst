@@ -39,12 +39,27 @@ writes the GDS, and ``make views`` writes the other views into
                     tap, filler and decap cells
    Liberty          one timing model each at SS (0.63 V, 100 °C), TT and FF
    SPEF             parasitics of the routed design, one file per corner
-   SDC              constraints of the modes ``func`` and ``shift``
+   SDC              constraints of the modes ``func`` and ``shift``, self
+                    contained (see below)
    Pin-order file   edge, slot, layer and offset of every pin
    ===============  ============================================================
 
 The platform has one set of extraction rules, so the three SPEF files
 hold the same extraction.
+
+The SDC files are written by the view writer from the flow's
+constraints, one OpenROAD session per mode, and hold only SDC commands:
+the clock, its uncertainty, the derates (10% on the SRAM arcs), the case
+analysis of the mode, the driving cell and load of every port, and the
+port budgets. The budgets count from the mean clock arrival at the
+macro's registers, so each port delay is given with ``-reference_pin`` on
+the clock pin of the register whose arrival is nearest that mean at SS.
+They time the flat netlist with its SPEF. With the Liberty views, the
+same budgets apply at the ``clk`` pin after the insertion delay that each
+view lists. ``make handoff-sdc-check`` reads each file in a session
+without the flow's helper scripts and compares the slack of every port
+with the flow's constraints (own check ``handoff_sdc`` of ``make
+signoff``).
 
 2.1 Timing models
 -----------------

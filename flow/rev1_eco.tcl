@@ -38,8 +38,7 @@ proc report_eco {title} {
 # Start layout
 # ==================================================================
 
-# Fillers and decaps are set aside while the new cells are placed,
-# and those that the new cells do not overlap are put back as they were
+# Fillers and decaps come out while the new cells are placed
 set filler_masters {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -79,10 +78,8 @@ if {$routed} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   global_route -start_incremental
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
 }
+if {$start_spef eq ""} { estimate_parasitics -placement }
 read_start_parasitics
 report_eco "start layout"
 
@@ -451,7 +448,10 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
-if {$routed} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+# The new nets have no global route yet, so every net is estimated from
+# the placement with the fitted wire RC, and the extraction then
+# replaces the estimate on every start net
+estimate_parasitics -placement
 read_start_parasitics
 report_eco "gates placed"
 
@@ -480,43 +480,37 @@ foreach inst [$block getInsts] {
 legalise $new_cells
 check_placement -verbose
 
-# Fillers that no new cell overlaps go back as they were, and new ones
-# fill what is left
-set taken [dict create]
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set removed {}
-foreach entry $start_fillers {
-  lassign $entry name master_name x y orient status
-  set master [$db findMaster $master_name]
-  set x_end [expr {$x + [$master getWidth]}]
-  set overlap 0
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} { set overlap 1; break }
-    }
-  }
-  if {$overlap} {
-    lappend removed $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr restored
-}
-filler_placement -prefix REV1_FILLER_ $filler_masters
+# Fillers go in again as release 1.1 placed them, with the same
+# command and names, which follow row and site. Only the gaps next to
+# the new cells come out different.
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
-puts "rev1_eco: [llength $new_cells] new cells, $restored fillers kept, [llength $removed] removed"
+
+set fillers_now [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $filler_masters} {
+    dict set fillers_now [$inst getName] [list $master {*}[$inst getLocation]]
+  }
+}
+set removed {}
+set kept 0
+foreach entry $start_fillers {
+  lassign $entry name master x y
+  if {[dict exists $fillers_now $name] && [dict get $fillers_now $name] eq [list $master $x $y]} {
+    dict unset fillers_now $name
+    incr kept
+  } else {
+    lappend removed $name
+  }
+}
+puts "rev1_eco: [llength $new_cells] new cells, $kept fillers as before, [llength $removed] removed, [dict size $fillers_now] new"
 
 set fh [open $build/rev1_eco_cells.txt w]
 foreach inst $new_cells { puts $fh "added [$inst getName] [[$inst getMaster] getName]" }
 foreach name $removed { puts $fh "removed $name" }
+foreach name [dict keys $fillers_now] { puts $fh "filler $name" }
 close $fh
 write_db $build/7_1_gates.odb
 
