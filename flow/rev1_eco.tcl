@@ -534,6 +534,41 @@ foreach net [$block getNets] {
 }
 puts "rev1_eco: [llength $touched] nets rerouted"
 
+# A start cell beside a new gate can lose the access point of a pin: the
+# first route stopped with DRT-1231 on the scan enable of a flip-flop next
+# to a new gate. The wires of every signal net on the cells beside the
+# new ones come off as well, and are routed again in their stored guides.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {2 * $site_width}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  if {![dict exists $row_cells [$box yMin]]} continue
+  foreach entry [dict get $row_cells [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set neighbour_nets [$net getName] 1
+    }
+  }
+}
+set neighbours 0
+foreach name [dict keys $neighbour_nets] {
+  if {$name in $touched} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr neighbours
+}
+puts "rev1_eco: $neighbours nets of neighbouring cells routed again"
+
 global_route -end_incremental
 foreach name $touched {
   set net [$block findNet $name]
@@ -556,11 +591,30 @@ foreach net [$block getNets] {
   }
 }
 
+# Where a pin still has no access point, its net's wires come off too
+# and the route starts again, three times at most
 set_thread_count $route_threads
-detailed_route \
-  -output_drc $build/logs/rev1_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/logs/rev1_route_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set text [utl::redirectStringEnd]
+  puts $text
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "rev1_eco: detailed route failed ($message)"
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { error "rev1_eco: no instance for pin $pin_name" }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts "rev1_eco: $pin_name had no access point, net [$net getName] routed again"
+}
 
 foreach pair $rules {
   [lindex $pair 0] setNonDefaultRule [lindex $pair 1]

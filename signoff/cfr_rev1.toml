@@ -51,12 +51,14 @@ reason = "scan flops are swapped in and stitched on the placed database"
 # Frozen layout of release 1.1
 # ------------------------------------------------------------------
 
-# Fillers and decaps under the new gates are taken out, and the gaps
-# that the gates leave are filled again with REV1_FILLER_* cells.
+# The fillers and decaps of release 1.1 are placed again by the same
+# command, whose names follow row and site, so only those in the gaps
+# that the new gates take come out different.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "filler and decap cells under the new gates are removed"
+except = ["FILLER_*"]
+reason = "filler and decap cells where the new gates are placed are removed or replaced"
 
 # ------------------------------------------------------------------
 # Goals of revision 1
