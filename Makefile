@@ -7,6 +7,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON       := $(or $(PYTHON_EXE),python3)
 BUILD        := build/flow
 LOGS         := $(BUILD)/logs
+REV1         := build/rev1
+REV1_BUILD   := $(REV1)/flow
 STAMPS       := $(BUILD)/stamps
 THREADS      := 8
 
@@ -322,8 +324,6 @@ signoff-rev1: rev1-sources $(REV1_BUILD)/1_synth.v $(REV1_BUILD)/6_final.gds $(R
 # patches copies of them (eco/*.patch), is synthesised on its own for
 # the equivalence check, and reaches the layout as gates added to the
 # final database of release 1.1 (flow/rev1_eco.tcl).
-REV1         := build/rev1
-REV1_BUILD   := $(REV1)/flow
 REV1_RTL      = $(patsubst rtl/%,$(REV1)/rtl/%,$(RTL))
 REV1_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(REV1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 REV1_ORFS    := $(CURDIR)/$(REV1_BUILD)/orfs
