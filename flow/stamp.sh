@@ -24,10 +24,10 @@ done
 {
   printf '%s\n' "$text"
   sha256sum "$@"
-} | sha256sum > "$stamp.new"
+} | sha256sum > "$stamp.new.$$"
 
-if cmp -s "$stamp.new" "$stamp"; then
-  rm -f "$stamp.new"
+if cmp -s "$stamp.new.$$" "$stamp"; then
+  rm -f "$stamp.new.$$"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$stamp.new.$$" "$stamp"
 fi
