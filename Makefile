@@ -288,10 +288,10 @@ ci:
 define signoff_run
 	@mkdir -p $(2)/logs
 	rm -f $(2)/logs/views.rc
-	( $(MAKE) --no-print-directory write-views VIEWS_BUILD=$(2) > $(2)/logs/views.out 2>&1; echo $$$$? > $(2)/logs/views.rc ) & \
+	( $(MAKE) --no-print-directory write-views VIEWS_BUILD=$(2) > $(2)/logs/views.out 2>&1; echo $$? > $(2)/logs/views.rc ) & \
 	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) \
 	  SIGNOFF_VIEWS_RC=$(CURDIR)/$(2)/logs/views.rc flow/signoff.sh $(CURDIR)/build $(SIGNOFF_JOBS) $(1) $(CURDIR)/$(2) $(3); \
-	rc=$$$$?; wait; cat $(2)/logs/views.out; exit $$$$rc
+	rc=$$?; wait; cat $(2)/logs/views.out; exit $$rc
 endef
 
 # make signoff builds release 1.1 and revision 1 and signs off both. It

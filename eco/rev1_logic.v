@@ -147,33 +147,61 @@ module rev1_logic (
                          clear_clipped_0, clear_missed_0, clear_peaks_0, clear_count};
   assign clear_keep   = ~clear_strobe;
 
-  // The two low bits restart at the count less the response value
-  function automatic [1:0] restart(input [1:0] next, input clear);
-    restart = {next[1] ^ (clear & (clear_base[1] ^ (~next[0] & clear_base[0]))),
-               next[0] ^ (clear & clear_base[0])};
-  endfunction
-
+  // The two low bits restart at the count less the response value. The
+  // old next state of a counter comes late, behind the reset buffers, so
+  // the last stage is written as cells that it passes through once or
+  // twice, with everything else ahead of it:
+  // bit 0 = next0 ^ (clear & base0),
+  // bit 1 = next1 ^ (clear & base1) ^ (~next0 & clear & base0).
   genvar c;
   generate
     for (c = 0; c < 3; c = c + 1) begin : gen_shared
-      assign count_low_next[16*c +: 2]    = restart(count_low_d[16*c +: 2], clear_count[c]);
+      rev1_restart u_restart (.next(count_low_d[16*c +: 2]), .clear(clear_count[c]),
+                              .base(clear_base), .restarted(count_low_next[16*c +: 2]));
       assign count_low_next[16*c+2 +: 14] = count_low_d[16*c+2 +: 14] & {14{~clear_count[c]}};
       assign count_high_next[16*c +: 16]  = count_high_d[16*c +: 16] & {16{~clear_count[c]}};
       assign count_low_full_next[c]       = count_low_full_d[c] & ~clear_count[c];
     end
   endgenerate
 
-  assign peaks_0_next[1:0]            = restart(peaks_0_d[1:0], clear_peaks_0);
+  rev1_restart u_restart_peaks_0 (.next(peaks_0_d[1:0]), .clear(clear_peaks_0), .base(clear_base),
+                                .restarted(peaks_0_next[1:0]));
   assign peaks_0_next[31:2]           = peaks_0_d[31:2] & {30{~clear_peaks_0}};
-  assign peaks_missed_0_next[1:0]     = restart(peaks_missed_0_d[1:0], clear_missed_0);
+  rev1_restart u_restart_peaks_missed_0 (.next(peaks_missed_0_d[1:0]), .clear(clear_missed_0), .base(clear_base),
+                                .restarted(peaks_missed_0_next[1:0]));
   assign peaks_missed_0_next[31:2]    = peaks_missed_0_d[31:2] & {30{~clear_missed_0}};
-  assign samples_clipped_0_next[1:0]  = restart(samples_clipped_0_d[1:0], clear_clipped_0);
+  rev1_restart u_restart_samples_clipped_0 (.next(samples_clipped_0_d[1:0]), .clear(clear_clipped_0), .base(clear_base),
+                                .restarted(samples_clipped_0_next[1:0]));
   assign samples_clipped_0_next[31:2] = samples_clipped_0_d[31:2] & {30{~clear_clipped_0}};
-  assign peaks_1_next[1:0]            = restart(peaks_1_d[1:0], clear_peaks_1);
+  rev1_restart u_restart_peaks_1 (.next(peaks_1_d[1:0]), .clear(clear_peaks_1), .base(clear_base),
+                                .restarted(peaks_1_next[1:0]));
   assign peaks_1_next[31:2]           = peaks_1_d[31:2] & {30{~clear_peaks_1}};
-  assign peaks_missed_1_next[1:0]     = restart(peaks_missed_1_d[1:0], clear_missed_1);
+  rev1_restart u_restart_peaks_missed_1 (.next(peaks_missed_1_d[1:0]), .clear(clear_missed_1), .base(clear_base),
+                                .restarted(peaks_missed_1_next[1:0]));
   assign peaks_missed_1_next[31:2]    = peaks_missed_1_d[31:2] & {30{~clear_missed_1}};
-  assign samples_clipped_1_next[1:0]  = restart(samples_clipped_1_d[1:0], clear_clipped_1);
+  rev1_restart u_restart_samples_clipped_1 (.next(samples_clipped_1_d[1:0]), .clear(clear_clipped_1), .base(clear_base),
+                                .restarted(samples_clipped_1_next[1:0]));
   assign samples_clipped_1_next[31:2] = samples_clipped_1_d[31:2] & {30{~clear_clipped_1}};
+
+endmodule
+
+// Last stage of the two low bits, kept as cells
+module rev1_restart (
+  input  wire [1:0] next,
+  input  wire       clear,
+  input  wire [1:0] base,
+  output wire [1:0] restarted
+);
+
+  wire low_flip  = clear & base[0];
+  wire high_flip = clear & base[1];
+  wire borrow_n  = ~low_flip;
+  wire high_part;
+  wire borrow;
+
+  XOR2x2_ASAP7_75t_L u_low (.A(next[0]), .B(low_flip), .Y(restarted[0]));
+  XOR2x2_ASAP7_75t_L u_high (.A(next[1]), .B(high_flip), .Y(high_part));
+  NOR2x1_ASAP7_75t_L u_borrow (.A(next[0]), .B(borrow_n), .Y(borrow));
+  XOR2x2_ASAP7_75t_L u_restart (.A(high_part), .B(borrow), .Y(restarted[1]));
 
 endmodule

@@ -538,6 +538,7 @@ puts "rev1_eco: [llength $touched] nets rerouted"
 # first route stopped with DRT-1231 on the scan enable of a flip-flop next
 # to a new gate. The wires of every signal net on the cells beside the
 # new ones come off as well, and are routed again in their stored guides.
+# Clock nets keep their wires, so that the tree's timing stays as built.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set reach [expr {2 * $site_width}]
 set row_cells [dict create]
@@ -555,7 +556,7 @@ foreach inst $new_cells {
     if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set neighbour_nets [$net getName] 1
     }
   }
@@ -582,7 +583,7 @@ foreach name $touched {
 # double spacing shows markers at its buffers' pins.
 set rules {}
 set rerouted [dict create]
-foreach name $touched { dict set rerouted $name 1 }
+foreach name [concat $touched [dict keys $neighbour_nets]] { dict set rerouted $name 1 }
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {

@@ -23,6 +23,7 @@ done
 dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFF*"
 
 yosys -q -l "$out/rev1_logic.log" -p "
+  read_liberty -lib $lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
   read_verilog eco/rev1_logic.v
   synth -top rev1_logic -flatten -noabc
   abc -script /opt/orfs/flow/scripts/abc_speed.script $liberty $dont_use -D 300
