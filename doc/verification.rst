@@ -531,22 +531,18 @@ SI of chain 3 tied low failed in the chain trace.
 
 The sign-off mutation check (``signoff run signoff/cfr.toml --only
 mutants``) replays the twelve runs against single-bit mutants of the RTL.
-The current runs catch 28 of the 30 mutants drawn over all modules (93.3 %,
-with 2 more proved equivalent) and all 20 control mutants (3 more proved
-equivalent). The results with and without the histogram_preload run are
-listed below.
+In the sign-off of run 14 they caught 27 of the 30 mutants drawn over all
+modules (90.0 %, with 2 more proved equivalent) and 18 of the 20 control
+mutants (90.0 %, with 3 more proved equivalent), as in run 11. The five
+survivors are listed below. The revision 1 runs, on the revision 1 RTL,
+caught 27 of 30 and 18 of 20 with the same survivors (continuous
+integration trial of commit 0e29c3f). Three of the fifty mutants of that
+draw lie in the revision 1 logic, and all three were caught. The bars
+are 85 % and 70 %.
 
-.. table:: Mutation check results
-
-   ===========================  =================  =================  =============
-   Draw                         Eleven runs        Twelve runs        Bar
-   ===========================  =================  =================  =============
-   All modules, caught          27 of 30 (90.0 %)  28 of 30 (93.3 %)  at least 85 %
-   All modules, equivalent      2                  2
-   Control logic, caught        20 of 20           20 of 20           at least 70 %
-   Control logic, equivalent    3                  3
-   Check time, four threads     381 s              404 s
-   ===========================  =================  =================  =============
+An earlier version of this plan gave 28 of 30 and 20 of 20 with the
+twelve runs, from an earlier RTL and draw. Those figures are replaced by
+run 14's.
 
 The histogram_preload run (section 2) catches the mutant with bit 62 of the
 histogram SRAM write data of branch 0 stuck at 0. Its first flush of

@@ -152,12 +152,13 @@ proc register_pin {inst name} {
 # Counter bits that take the clear at their reset
 # ==================================================================
 
-# Bits 2 and up of each count register clear to 0. The gate at the D
-# pin costs about 15 ps at SS, so where the D pin has less than
-# gate_room of setup slack the clear joins the reset instead: the AND or
-# NOR gate that drives D and takes the register's reset gets a reset
-# that is also asserted by the clear. Its other inputs are left alone.
-set gate_room 30.0
+# Bits 2 and up of each count register clear to 0. A gate at the D pin
+# cost SAMPLES_CLIPPED[31] about 28 ps at SS in the placement estimate
+# of the second try, so where the D pin has less than gate_room of setup
+# slack the clear joins the reset instead: the AND or NOR gate that
+# drives D and takes the register's reset gets a reset that is also
+# asserted by the clear. Its other inputs are left alone.
+set gate_room 60.0
 set counters {}
 foreach c {0 1 2} {
   set bits {}
