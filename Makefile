@@ -377,9 +377,18 @@ $(REV1_BUILD)/7_2_route.odb: $(STAMPS)/rev1_eco
 	@echo "rev1 eco: $$(cat $(REV1_BUILD)/logs/rev1_eco.time)"
 rev1-eco: $(REV1_BUILD)/7_2_route.odb
 
-$(eval $(call stamp,rev1_final,flow/final.tcl $(COMMON),$(REV1_BUILD)/7_2_route.odb))
+# SLVT swaps of new gates on paths that the extraction finds short
+$(eval $(call stamp,rev1_swap,flow/rev1_extract.tcl flow/rev1_swap.tcl $(COMMON),$(REV1_BUILD)/7_2_route.odb))
+$(REV1_BUILD)/7_3_swap.odb: $(STAMPS)/rev1_swap
+	$(REV1_ENV) $(OPENROAD) flow/rev1_extract.tcl > $(REV1_BUILD)/logs/rev1_extract.log 2>&1 \
+	  || { tail -n 30 $(REV1_BUILD)/logs/rev1_extract.log; exit 1; }
+	$(REV1_ENV) $(TIME) -o $(REV1_BUILD)/logs/rev1_swap.time $(OPENROAD) flow/rev1_swap.tcl \
+	  > $(REV1_BUILD)/logs/rev1_swap.log 2>&1 || { tail -n 30 $(REV1_BUILD)/logs/rev1_swap.log; exit 1; }
+	@grep '^rev1_swap' $(REV1_BUILD)/logs/rev1_swap.log
+
+$(eval $(call stamp,rev1_final,flow/final.tcl $(COMMON),$(REV1_BUILD)/7_3_swap.odb))
 $(REV1_BUILD)/6_final.odb: $(STAMPS)/rev1_final
-	$(REV1_ENV) CFR_FINAL_INPUT=7_2_route $(TIME) -o $(REV1_BUILD)/logs/final.time $(OPENROAD) flow/final.tcl \
+	$(REV1_ENV) CFR_FINAL_INPUT=7_3_swap $(TIME) -o $(REV1_BUILD)/logs/final.time $(OPENROAD) flow/final.tcl \
 	  > $(REV1_BUILD)/logs/final.log 2>&1 || { tail -n 30 $(REV1_BUILD)/logs/final.log; exit 1; }
 	@echo "rev1 final: $$(cat $(REV1_BUILD)/logs/final.time)"
 $(REV1_BUILD)/6_final.def: $(REV1_BUILD)/6_final.odb ;

@@ -413,3 +413,33 @@ port of each interface.
                                                    at 1.472 µm on east and west
    ==============================================  ===============================
 
+
+14 Revision 1
+=============
+
+Revision 1 adds READ_CLEAR (opcode 0x6) and a revision field in IDENT
+(interface specification, sections 6 and 6.1). It is built as an ECO on
+the layout of release 1.1: about 470 gates are added at the D pins and
+reset inputs of the counters and in the packet parser, and no cell of
+release 1.1 is moved or resized. The changes for software and for the
+chip are listed below.
+
+.. table:: Changes in revision 1
+
+   ==========================  ==============================================
+   Item                        Change
+   ==========================  ==============================================
+   IDENT bits 11:8             read 1 (0 in release 1.1)
+   Opcode 0x6                  READ_CLEAR of one register, answered as
+                               READ_REG. Release 1.1 drops it and counts it
+                               in PACKET_ERRORS, so software reads IDENT
+                               first.
+   Netlist, SPEF, Liberty      new, from the revision 1 database
+   GDS                         new, from the revision 1 database
+   LEF, pins, pin order        unchanged
+   Outline, supply pins        unchanged
+   Port budgets, latency       unchanged
+   ==========================  ==============================================
+
+``make signoff`` writes the views of both. Those of release 1.1 are in
+``build/flow/views/`` and those of revision 1 in ``build/rev1/flow/views/``.

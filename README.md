@@ -129,9 +129,11 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (synthesis, floorplan, pins, power grid, scan swap and stitch,
 global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
-`flow/check_floorplan.py`, and the four-state reset simulation. A trial of
-`.ci/run` on a clean clone of commit c942154 with an empty HOME passed in
-24 minutes (1,446 s), beside the repair at placement of run 12.
+`flow/check_floorplan.py`, and the four-state reset simulation. The
+function checks and the reset simulation of revision 1 run beside those of
+release 1.1. A trial of `.ci/run` on a clean clone of commit 0e29c3f with
+an empty HOME passed in 24 minutes (1,470 s), at low priority beside the
+detailed route of run 14.
 
 | Command | What it does |
 |---|---|
@@ -145,11 +147,17 @@ global placement, legalisation with the placement checks), then
 | `make report` | extraction, clock insertion and skew at SS (`build/flow/reports/`) |
 | `make views` | hand-off views in `build/flow/views/`: abstract LEF, netlist, pin order, SDC of both modes, Liberty (port arcs measured on the flat macro, `flow/model_arcs.tcl`) and SPEF at SS, TT and FF, the corners side by side (about 15 minutes) |
 | `make check` | floorplan and scan check of the placed design |
+| `make handoff-sdc-check` | the hand-off SDC of both modes read without the flow's helper scripts, every port's slack compared with the flow's constraints (`VIEWS_BUILD=build/rev1/flow` for revision 1) |
+| `make leakage` | leakage at TT and SS of the final database (`make rev1-leakage` for revision 1) |
+| `make rev1-sources` | patched copies of the RTL, testbench and reset simulation in `build/rev1/` |
+| `make rev1-function` | bench, coverage and mutants of revision 1 (`signoff/cfr_rev1.toml`) |
+| `make rev1-eco` | the revision 1 gates placed and routed on release 1.1's final database (`flow/rev1_eco.tcl`, `build/rev1/flow/7_2_route.odb`) |
+| `make rev1-gds`, `rev1-report`, `rev1-views` | final database, GDS, extraction and views of revision 1 |
 | `make reset-sim` | four-state reset simulation in Icarus (3 s) |
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds to GDS, then `signoff run signoff/cfr.toml` and the own checks (`flow/signoff.sh`), with the views written beside them; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; the own checks run beside the sign-off command; 4 hours 30 minutes from a clean checkout at the pinned thread counts in run 13 (4 hours 54 minutes in run 11), both ECO stages included, most of it detailed routing and repair |
+| `make signoff` | rebuilds release 1.1 to GDS and routes the revision 1 ECO alone, then signs off release 1.1 (`signoff/cfr.toml`) beside the rest of revision 1, and then revision 1 (`signoff/cfr_rev1.toml`); each sign-off runs the own checks (`flow/signoff.sh`) with its views written beside it; `RECORD=1` renews the records in `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; release 1.1 took 4 hours 30 minutes from a clean checkout in run 13 and 2 hours 12 minutes to its report stage in run 14; the revision 1 ECO adds about 35 minutes and its sign-off about 40 |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
@@ -161,9 +169,10 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file, SRAM and clock-gate wrappers |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, one folder per run |
-| `tb/` | self-checking testbench and the project's SRAM models |
+| `tb/` | self-checking testbench and the project's SRAM models (release 1.1, locked with `rtl/`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | synthesis settings and the Tcl stages of the layout flow |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, arithmetic, test plan, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
+| `eco/` | revision 1: patches of the RTL and reset simulation, and the gate block of the ECO |
