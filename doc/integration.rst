@@ -404,6 +404,10 @@ port of each interface.
    Port hold slack at FF                           +8.0 ps (configuration inputs),
                                                    +14.5 ps (tx inputs)
    Power at TT on the workload                     107.6 mW, 49.5 mW in SRAMs
+   Leakage at TT on the workload (run 14)          1.32 mW of the 107.6 mW
+   Leakage at SS without activity (run 14)         2.91 mW, estimate (1.28 mW at
+                                                   TT the same way), 1.03 mW of it
+                                                   in the typical-only SRAM views
    Static IR drop at TT, VDD and VSS               1.04%, 1.03%
    Liberty views against flat port slack           0 of 204 ports outside 10 ps
                                                    at SS, TT and FF (largest 6.1 ps)

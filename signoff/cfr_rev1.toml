@@ -52,13 +52,11 @@ reason = "scan flops are swapped in and stitched on the placed database"
 # ------------------------------------------------------------------
 
 # The fillers and decaps of release 1.1 are placed again by the same
-# command, whose names follow row and site, so only those in the gaps
-# that the new gates take come out different.
+# command, whose names follow row and site. The check does not count
+# them, so nothing is excepted.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler and decap cells where the new gates are placed are removed or replaced"
 
 # ------------------------------------------------------------------
 # Goals of revision 1
