@@ -423,9 +423,10 @@ port of each interface.
 
 Revision 1 adds READ_CLEAR (opcode 0x6) and a revision field in IDENT
 (interface specification, sections 6 and 6.1). It is built as an ECO on
-the layout of release 1.1: about 470 gates are added at the D pins and
-reset inputs of the counters and in the packet parser, and no cell of
-release 1.1 is moved or resized. The changes for software and for the
+the layout of release 1.1: 468 gates are added at the D pins and reset
+inputs of the counters and in the packet parser, no cell of release 1.1
+is moved, and one (branch 1's reset register) is swapped to SLVT in
+place (run 14). The changes for software and for the
 chip are listed below.
 
 .. table:: Changes in revision 1
@@ -440,7 +441,10 @@ chip are listed below.
                                first.
    Netlist, SPEF, Liberty      new, from the revision 1 database
    GDS                         new, from the revision 1 database
-   LEF, pins, pin order        unchanged
+   LEF                         same size, pins and metal obstructions. The
+                               threshold-implant obstructions follow the
+                               new and swapped cells.
+   Pins, pin order             unchanged (identical pin-order files)
    Outline, supply pins        unchanged
    Port budgets, latency       unchanged
    ==========================  ==============================================

@@ -42,6 +42,9 @@ identical DEF.
    11     1677a3c  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    12     c848e8c  ECO route   +4.0 ⁵     0           +3.3 ⁵     0         0      n/a        n/a
    13     c942154  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
+   14     810a1ff  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
+   14r    41e5447  extracted   −34.3 ⁶    −0.099      +2.6       0         0      n/a        n/a
+   14r    ba2784a  sign-off    +2.5 ⁶     0           +1.9       0         0      106,984    14,330
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -50,6 +53,8 @@ of run 5 reads extracted parasitics, with hold at FF. ⁴ After the ECO,
 extracted in the ECO stage; the sign-off passed setup and hold.
 ⁵ After the repair of the ECO route, before its route, as the stage
 reports them; the run stopped before its extraction.
+⁶ Revision 1 on release 1.1's final database: try 4 of the ECO, read by
+the report stage, and try 6 after the SLVT swaps.
 
 Run 6a rebuilt the macro from synthesis with the repair margins of
 section 5.5 and the first new power grid, and was stopped before detailed
@@ -102,14 +107,21 @@ minutes. The sign-off read SIGNOFF PASS with every own check passed, and
 ``runs/signoff.csv`` came out unchanged: the ECO stages with TT loaded
 made run 11's figures.
 
+Run 14 rebuilt release 1.1 from an empty build folder (SIGNOFF PASS,
+``runs/signoff.csv`` unchanged) and built revision 1 as an ECO on its
+final database in six tries. Revision 1's sign-off passed 28 checks and
+failed only frozen, on an except entry that matched nothing, which was
+removed; frozen then passed alone. It was not one ``make signoff`` at
+one commit.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
 ``run6_route_signoff.rst``, ``run6_rc_correlation.rst``,
 ``run7_route_signoff.rst``, ``run8_route_signoff.rst``,
 ``run9_confirmation.rst``, ``run10_eco_route.rst``,
-``run11_confirmation.rst``, ``run12_confirmation.rst`` and
-``run13_confirmation.rst``. The sign-off
+``run11_confirmation.rst``, ``run12_confirmation.rst``,
+``run13_confirmation.rst`` and ``run14_revision1.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

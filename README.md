@@ -22,26 +22,30 @@ the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: signed off.** Run 13, one `make signoff RECORD=1
-SIGNOFF_JOBS=14` in a clean clone of commit c942154 with an empty build
-folder and an empty HOME, rebuilt the macro from synthesis through both
-ECO stages, which load SS, TT and FF, in 4 hours 30 minutes and read
-SIGNOFF PASS: 28 checks passed, 6 had nothing to judge,
-`signoff/pending` is empty, and every own check of `make signoff`
-passed. `runs/signoff.csv` came out unchanged, so every figure of the
-sign-off equals run 11's (commit 1677a3c), whose databases equal run
-9's and run 10b's byte for byte. The die is
-189.972 × 135.0 µm (25,646.2 µm²), core 187.812 × 132.84 µm, fixed at
-RTL freeze (specification, section 5.7). The RTL changed after the
-freeze only in the histogram's flush arbiter, for the worst setup path
-of runs 5 and 6 and then for the `rtl` check.
+**Status: release 1.1 signed off, revision 1 not yet.** Run 14 rebuilt
+release 1.1 from an empty build folder and read SIGNOFF PASS (28 checks
+passed, 6 with nothing to judge, `runs/signoff.csv` unchanged), as run 13
+did with one `make signoff RECORD=1 SIGNOFF_JOBS=14` in a clean clone of
+commit c942154 in 4 hours 30 minutes. Every figure of the sign-off equals
+run 11's (commit 1677a3c). Revision 1, an ECO on that database, passed
+28 checks and every own check in run 14, and failed the frozen check
+only on an except entry that matched nothing. The entry is removed and
+the frozen check passes alone, but no whole `make signoff` at one commit
+has yet read SIGNOFF PASS for both, and revision 1 is not released
+(section below). The die is 189.972 × 135.0 µm (25,646.2 µm²), core
+187.812 × 132.84 µm, fixed at RTL freeze (specification, section 5.7).
+The RTL of release 1.1 changed after the freeze only in the histogram's
+flush arbiter, for the worst setup path of runs 5 and 6 and then for the
+`rtl` check.
 
 **Release 1.1** is commit 1677a3c (tag `release-1.1`). `make signoff
 RELEASE=1` on run 11's final database, in a run of its own after the
 record, read SIGNOFF PASS: 29 checks passed, among them the comparison
 of 17 figures with the record in `runs/signoff.csv`, and 5 had nothing to
-judge. Release 1.0 was commit d53ca76, on run 8's database. Commit
-cbde166 and later are not released.
+judge. Release 1.0 was commit d53ca76, on run 8's database. Later
+commits are not released. The figures in this README are those of runs
+11 and 14, whose sign-offs ran at commits 1677a3c and 810a1ff (release
+1.1) and ba2784a (revision 1).
 
 ## Targets and results
 
@@ -49,8 +53,8 @@ The figures come from run 11 (commit 1677a3c, RTL of commit a7eb127),
 one `make signoff RECORD=1 SIGNOFF_JOBS=14` from a clean clone with an
 empty build folder and an empty HOME, both ECO stages included. See
 `runs/run11_confirmation.rst`; runs 9 and 10b made the same databases,
-and run 13 (commit c942154, `runs/run13_confirmation.rst`) the same
-sign-off figures.
+and runs 13 (commit c942154, `runs/run13_confirmation.rst`) and 14
+(commit 810a1ff, `runs/run14_revision1.rst`) the same sign-off figures.
 Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
@@ -59,7 +63,7 @@ Runs are numbered as in `runs/runs.rst`.
 | Latency, port to port | fixed, ≤ 60 clocks | 53 in every run and branch | run 11, `bench`, all 12 runs |
 | Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 11, `bench`, `gatesim` |
 | Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 11, `coverage` |
-| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | run 11, `mutants` |
+| Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | runs 11 and 14, `mutants` |
 | Setup at SS, extracted | WNS ≥ 0 | +6.1 ps in func after the buffer ECO (+0.7 ps before it, and before and after the ten threshold swaps); shift +4.17 ns | run 11, `slack` |
 | Hold, extracted | ≥ 0 | +3.3 ps at FF, +9.0 ps at TT, +16.8 ps at SS | run 11, `slack` |
 | Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 11, `electrical` |
@@ -107,6 +111,53 @@ minutes at 36 GB (`runs/run10_eco_route.rst`).
 The cell count is well above the plan's estimate. The specification,
 section 7, counts the cells of each unit against the plan and gives why
 `ENGINES` stays at 3.
+
+## Revision 1
+
+Revision 1 adds READ_CLEAR (opcode 0x6), which reads a count register
+and restarts it from zero at the same edge, and a revision field in
+IDENT bits 11:8 (interface specification, section 6.1). The count
+registers run free and wrap at 2^32, so software that measures rates had
+to read twice and subtract, with no known starting edge. The rules were
+reviewed before the RTL change (design review, section 3).
+
+Release 1.1 stays as it was: its RTL, testbench and layout scripts are
+unchanged and locked, and `make` still rebuilds its final database (run
+14, identical stage reports to runs 11 and 13). Revision 1's RTL and
+test changes are patches in `eco/` applied to copies in `build/rev1/`.
+Its gates (`eco/rev1_logic.v`, proved equal to revision 1's synthesis by
+`equiv`) are built into release 1.1's final database at the D pins and
+reset inputs of the counters and in the parser, placed with every start
+cell locked and routed incrementally (`flow/rev1_eco.tcl`), and then
+swapped to SLVT where the extraction finds a short path
+(`flow/rev1_swap.tcl`). It is signed off by `signoff/cfr_rev1.toml` with
+the same limits and a `[frozen]` table against release 1.1.
+
+The figures of revision 1 come from run 14 (commit ba2784a for the
+sign-off, `runs/run14_revision1.rst`). Its [frozen] figures were 468
+cells added, none removed or moved, 1 resized (branch 1's reset
+register, swapped to SLVT in place) and 1,732 nets rerouted.
+
+| Target | Required | Revision 1 | Source |
+|---|---|---|---|
+| Start cells moved | 0 | 0 | run 14, `frozen` |
+| Cells added | ≤ 1,000 | 468 | run 14, `frozen` |
+| Latency | 53 clocks | 53 in every run | run 14, `bench` |
+| Bench runs | all pass, RTL and netlists | 12 of 12 (`read_clear` and eleven twins); gate level passes | run 14, `bench`, `gatesim` |
+| Coverage, mutants | ≥ 90%; ≥ 85% and ≥ 70% | 98.6% lines, 98.7% branches; 27 of 30, 18 of 20 | run 14 |
+| Equivalence with revision 1's synthesis | proved | passes | run 14, `equiv` |
+| Setup at SS, hold | ≥ 0 | +2.5 ps; +1.9 ps at FF, +8.5 ps at TT, +15.1 ps at SS | run 14, `slack` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 293.5 ps, 47.7 ps (own report); sign-off skew 33.6 ps | run 14 |
+| IR drop, power | ≤ 2%; reported | 1.04%; 107.6 mW at TT, 1.32 mW leakage | run 14 |
+| Routed cells, SLVT share | ≤ 25% | 106,984, 10.4% | run 14, `size` |
+| Own checks | pass | all eight of `flow/signoff.sh`, `handoff_sdc` among them | run 14 |
+| Whole sign-off | SIGNOFF PASS | FAIL: 28 passed, `frozen` failed on an except entry that matched nothing (removed; `frozen` then passed alone) | run 14 |
+
+For the chip, revision 1 changes IDENT and adds READ_CLEAR, and comes with
+a new netlist, SPEF, Liberty and GDS. The LEF differs only in the
+threshold-implant obstructions, and the pins, metal obstructions, size
+and pin order are those of release 1.1 (integration notes, section 14).
+Release 1.1's views stay in `build/flow/views/` (`make views`).
 
 ## Tools
 
