@@ -182,9 +182,10 @@ global placement, legalisation with the placement checks), then
 `signoff run --early` on that placement and the floorplan check
 `flow/check_floorplan.py`, and the four-state reset simulation. The
 function checks and the reset simulation of revision 1 run beside those of
-release 1.1. A trial of `.ci/run` on a clean clone of commit 0e29c3f with
-an empty HOME passed in 24 minutes (1,470 s), at low priority beside the
-detailed route of run 14.
+release 1.1. A trial of `.ci/run` on a clean clone of commit e554703 with
+an empty HOME passed in 13 minutes (777 s) on an idle machine, and one of
+commit 0e29c3f in 24 minutes (1,470 s) at low priority beside the
+detailed route of run 14. Later commits change documents only.
 
 | Command | What it does |
 |---|---|
