@@ -404,8 +404,8 @@ port of each interface.
    Port hold slack at FF                           +8.0 ps (configuration inputs),
                                                    +14.5 ps (tx inputs)
    Power at TT on the workload                     107.6 mW, 49.5 mW in SRAMs
-   Leakage at TT on the workload (run 14)          1.32 mW of the 107.6 mW
-   Leakage at SS without activity (run 14)         2.91 mW, estimate (1.28 mW at
+   Leakage at TT on the workload (run 15)          1.32 mW of the 107.6 mW
+   Leakage at SS without activity (run 15)         2.91 mW, estimate (1.28 mW at
                                                    TT the same way), 1.03 mW of it
                                                    in the typical-only SRAM views
    Static IR drop at TT, VDD and VSS               1.04%, 1.03%
@@ -426,8 +426,9 @@ Revision 1 adds READ_CLEAR (opcode 0x6) and a revision field in IDENT
 the layout of release 1.1: 468 gates are added at the D pins and reset
 inputs of the counters and in the packet parser, no cell of release 1.1
 is moved, and one (branch 1's reset register) is swapped to SLVT in
-place (run 14). The changes for software and for the
-chip are listed below.
+place (runs 14 and 15). Revision 1 is release 1.2 (commit 68e43ea), signed
+off in run 15. The changes for software and for the chip are listed
+below.
 
 .. table:: Changes in revision 1
 
@@ -451,3 +452,38 @@ chip are listed below.
 
 ``make signoff`` writes the views of both. Those of release 1.1 are in
 ``build/flow/views/`` and those of revision 1 in ``build/rev1/flow/views/``.
+
+14.1 LEF and pin order of the two levels
+----------------------------------------
+
+The abstracts of run 15 were compared by section with the commands
+below. Each line of a LEF is tagged with its pin or obstruction section
+and its layer, so that a difference names where it lies.
+
+::
+
+   tag() { awk '/^ *PIN /{s="PIN "$2} /^ *OBS/{s="OBS"} /^ *LAYER /{l=$2}
+                /^ *(SIZE|ORIGIN|FOREIGN|CLASS)/{print "HDR", $0; next}
+                {print s, l, $0}' "$1"; }
+   tag build/flow/views/cfr.lef      > r11.txt
+   tag build/rev1/flow/views/cfr.lef > r12.txt
+   diff r11.txt r12.txt | grep '^[<>]' | awk '{print $1, $2, $3}' | sort | uniq -c
+   cmp build/flow/views/cfr_pins.txt build/rev1/flow/views/cfr_pins.txt
+
+.. table:: LEF differences, release 1.1 against revision 1 (run 15)
+
+   ====================================  ===========  ===========
+   Section and layer                     Release 1.1  Revision 1
+   ====================================  ===========  ===========
+   Header: class, origin, size           same         same
+   Pins: 2,122 lines, every layer        same         same
+   Obstructions, metal and vias          same         same
+   Obstructions, LVTN and LVTP           42 lines     49 lines
+   Obstructions, RVTN and RVTP           8 lines      10 lines
+   Obstructions, SLVTN and SLVTP         31 lines     37 lines
+   ====================================  ===========  ===========
+
+The implant obstructions follow the new cells and the swapped ones. The
+pin-order files are identical (``cmp`` prints nothing). A chip that
+placed release 1.1 takes revision 1 in the same place with the same pin
+access and routing.

@@ -533,10 +533,12 @@ The sign-off mutation check (``signoff run signoff/cfr.toml --only
 mutants``) replays the twelve runs against single-bit mutants of the RTL.
 In the sign-off of run 14 they caught 27 of the 30 mutants drawn over all
 modules (90.0 %, with 2 more proved equivalent) and 18 of the 20 control
-mutants (90.0 %, with 3 more proved equivalent), as in run 11. The five
+mutants (90.0 %, with 3 more proved equivalent), as in run 11, and the
+sign-off of run 15 read the same. The five
 survivors are listed below. The revision 1 runs, on the revision 1 RTL,
 caught 27 of 30 and 18 of 20 with the same survivors (continuous
-integration trial of commit 0e29c3f). Three of the fifty mutants of that
+integration trial of commit 0e29c3f, and the revision 1 sign-off of run
+15, with 2 and 2 more proved equivalent). Three of the fifty mutants of that
 draw lie in the revision 1 logic, and all three were caught. The bars
 are 85 % and 70 %.
 

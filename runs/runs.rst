@@ -45,6 +45,8 @@ identical DEF.
    14     810a1ff  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
    14r    41e5447  extracted   −34.3 ⁶    −0.099      +2.6       0         0      n/a        n/a
    14r    ba2784a  sign-off    +2.5 ⁶     0           +1.9       0         0      106,984    14,330
+   15     68e43ea  sign-off    +6.1       0           +3.3       0         0      106,516    14,285.2
+   15r    68e43ea  sign-off    +2.5 ⁷     0           +1.9       0         0      106,984    14,329.7
    =====  =======  ==========  =========  ==========  =========  ========  =====  =========  ===============
 
 ¹ After global placement, before repair. ² After synthesis. ³ Design area
@@ -55,6 +57,8 @@ extracted in the ECO stage; the sign-off passed setup and hold.
 reports them; the run stopped before its extraction.
 ⁶ Revision 1 on release 1.1's final database: try 4 of the ECO, read by
 the report stage, and try 6 after the SLVT swaps.
+⁷ Revision 1, built in the same ``make signoff`` as run 15's release
+1.1.
 
 Run 6a rebuilt the macro from synthesis with the repair margins of
 section 5.5 and the first new power grid, and was stopped before detailed
@@ -114,6 +118,14 @@ failed only frozen, on an except entry that matched nothing, which was
 removed; frozen then passed alone. It was not one ``make signoff`` at
 one commit.
 
+Run 15 built release 1.1 and revision 1 with one ``make signoff
+RECORD=1`` in a clean clone of commit 68e43ea with an empty build folder,
+in 3 hours 0 minutes. Both sign-offs read SIGNOFF PASS with every own
+check passed, and ``runs/signoff.csv`` came out unchanged. The release
+run of revision 1 then read SIGNOFF PASS, and commit 68e43ea is release
+1.2. The DEFs of its clock-tree database and of both final databases
+equal run 14's.
+
 The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run3_placed_timing.rst``, ``run4_clock_tree.rst``,
 ``run5_route_signoff.rst``, ``run6_power_grid.rst``,
@@ -121,7 +133,8 @@ The records are ``run1_first_placement.rst``, ``run2_stopped_repair.rst``,
 ``run7_route_signoff.rst``, ``run8_route_signoff.rst``,
 ``run9_confirmation.rst``, ``run10_eco_route.rst``,
 ``run11_confirmation.rst``, ``run12_confirmation.rst``,
-``run13_confirmation.rst`` and ``run14_revision1.rst``. The sign-off
+``run13_confirmation.rst``, ``run14_revision1.rst`` and
+``run15_release12.rst``. The sign-off
 row of run 6 is the routed database without the ECO stage. The last
 record times run 6's netlist with estimated and extracted parasitics and
 adds no row.

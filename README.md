@@ -22,30 +22,29 @@ the north half and branch 1 in the south half in lighter shades, the
 window SRAMs at the centre of the north and south edges and the histogram
 SRAMs in the east third (`flow/layout_picture.py`).
 
-**Status: release 1.1 signed off, revision 1 not yet.** Run 14 rebuilt
-release 1.1 from an empty build folder and read SIGNOFF PASS (28 checks
-passed, 6 with nothing to judge, `runs/signoff.csv` unchanged), as run 13
-did with one `make signoff RECORD=1 SIGNOFF_JOBS=14` in a clean clone of
-commit c942154 in 4 hours 30 minutes. Every figure of the sign-off equals
-run 11's (commit 1677a3c). Revision 1, an ECO on that database, passed
-28 checks and every own check in run 14, and failed the frozen check
-only on an except entry that matched nothing. The entry is removed and
-the frozen check passes alone, but no whole `make signoff` at one commit
-has yet read SIGNOFF PASS for both, and revision 1 is not released
-(section below). The die is 189.972 × 135.0 µm (25,646.2 µm²), core
-187.812 × 132.84 µm, fixed at RTL freeze (specification, section 5.7).
-The RTL of release 1.1 changed after the freeze only in the histogram's
-flush arbiter, for the worst setup path of runs 5 and 6 and then for the
-`rtl` check.
+**Status: release 1.2 (revision 1) and release 1.1 signed off.** Run 15
+built both levels with one `make signoff RECORD=1 SIGNOFF_JOBS=14` in a
+clean clone of commit 68e43ea with an empty build folder and an empty
+HOME, in 3 hours 0 minutes. Both sign-offs read SIGNOFF PASS, every own
+check passed on both, and `runs/signoff.csv` came out unchanged. Every
+sign-off figure of release 1.1 equals run 11's (commit 1677a3c), and
+every figure of revision 1 equals run 14's. The die is 189.972 × 135.0 µm
+(25,646.2 µm²), core 187.812 × 132.84 µm, fixed at RTL freeze
+(specification, section 5.7). The RTL of release 1.1 changed after the
+freeze only in the histogram's flush arbiter, for the worst setup path
+of runs 5 and 6 and then for the `rtl` check.
 
-**Release 1.1** is commit 1677a3c (tag `release-1.1`). `make signoff
-RELEASE=1` on run 11's final database, in a run of its own after the
-record, read SIGNOFF PASS: 29 checks passed, among them the comparison
-of 17 figures with the record in `runs/signoff.csv`, and 5 had nothing to
-judge. Release 1.0 was commit d53ca76, on run 8's database. Later
-commits are not released. The figures in this README are those of runs
-11 and 14, whose sign-offs ran at commits 1677a3c and 810a1ff (release
-1.1) and ba2784a (revision 1).
+**Release 1.2** is commit 68e43ea (tag `release-1.2`): revision 1, built
+as an ECO on release 1.1 (section below). `signoff run
+signoff/cfr_rev1.toml --release` on run 15's databases, in a run of its
+own after the record, read SIGNOFF PASS: 30 checks passed, among them
+the lock and the comparison of 18 figures with the record, and 4 had
+nothing to judge. **Release 1.1** is commit 1677a3c (tag `release-1.1`).
+`make signoff RELEASE=1` on run 11's final database read SIGNOFF PASS
+with 29 checks passed. Release 1.0 was commit d53ca76, on run 8's
+database. Later commits change documents only and are not released. The
+figures in this README are those of runs 11 and 15, whose sign-offs ran
+at commits 1677a3c (release 1.1) and 68e43ea (both levels).
 
 ## Targets and results
 
@@ -53,8 +52,9 @@ The figures come from run 11 (commit 1677a3c, RTL of commit a7eb127),
 one `make signoff RECORD=1 SIGNOFF_JOBS=14` from a clean clone with an
 empty build folder and an empty HOME, both ECO stages included. See
 `runs/run11_confirmation.rst`; runs 9 and 10b made the same databases,
-and runs 13 (commit c942154, `runs/run13_confirmation.rst`) and 14
-(commit 810a1ff, `runs/run14_revision1.rst`) the same sign-off figures.
+and runs 13 (commit c942154, `runs/run13_confirmation.rst`), 14
+(commit 810a1ff, `runs/run14_revision1.rst`) and 15 (commit 68e43ea,
+`runs/run15_release12.rst`) the same sign-off figures.
 Runs are numbered as in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
@@ -122,8 +122,10 @@ to read twice and subtract, with no known starting edge. The rules were
 reviewed before the RTL change (design review, section 3).
 
 Release 1.1 stays as it was: its RTL, testbench and layout scripts are
-unchanged and locked, and `make` still rebuilds its final database (run
-14, identical stage reports to runs 11 and 13). Revision 1's RTL and
+unchanged and locked, and `make` still rebuilds its final database: runs
+14 and 15 wrote the stage reports of runs 11 and 13, and run 15's DEFs
+equal run 14's. The database files themselves differ from run 14's in
+about 200 bytes, of the same file length, from the clock tree on. Revision 1's RTL and
 test changes are patches in `eco/` applied to copies in `build/rev1/`.
 Its gates (`eco/rev1_logic.v`, proved equal to revision 1's synthesis by
 `equiv`) are built into release 1.1's final database at the D pins and
@@ -133,31 +135,38 @@ swapped to SLVT where the extraction finds a short path
 (`flow/rev1_swap.tcl`). It is signed off by `signoff/cfr_rev1.toml` with
 the same limits and a `[frozen]` table against release 1.1.
 
-The figures of revision 1 come from run 14 (commit ba2784a for the
-sign-off, `runs/run14_revision1.rst`). Its [frozen] figures were 468
-cells added, none removed or moved, 1 resized (branch 1's reset
-register, swapped to SLVT in place) and 1,732 nets rerouted.
+The figures of revision 1 come from run 15 (commit 68e43ea,
+`runs/run15_release12.rst`), one `make signoff` of both levels from a
+clean clone. They equal run 14's, where the ECO was written
+(`runs/run14_revision1.rst`). The [frozen] figures were 468 cells added,
+none removed or moved, 1 resized (branch 1's reset register, swapped to
+SLVT in place) and 1,732 nets rerouted.
 
 | Target | Required | Revision 1 | Source |
 |---|---|---|---|
-| Start cells moved | 0 | 0 | run 14, `frozen` |
-| Cells added | ≤ 1,000 | 468 | run 14, `frozen` |
-| Latency | 53 clocks | 53 in every run | run 14, `bench` |
-| Bench runs | all pass, RTL and netlists | 12 of 12 (`read_clear` and eleven twins); gate level passes | run 14, `bench`, `gatesim` |
-| Coverage, mutants | ≥ 90%; ≥ 85% and ≥ 70% | 98.6% lines, 98.7% branches; 27 of 30, 18 of 20 | run 14 |
-| Equivalence with revision 1's synthesis | proved | passes | run 14, `equiv` |
-| Setup at SS, hold | ≥ 0 | +2.5 ps; +1.9 ps at FF, +8.5 ps at TT, +15.1 ps at SS | run 14, `slack` |
-| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 293.5 ps, 47.7 ps (own report); sign-off skew 33.6 ps | run 14 |
-| IR drop, power | ≤ 2%; reported | 1.04%; 107.6 mW at TT, 1.32 mW leakage | run 14 |
-| Routed cells, SLVT share | ≤ 25% | 106,984, 10.4% | run 14, `size` |
-| Own checks | pass | all eight of `flow/signoff.sh`, `handoff_sdc` among them | run 14 |
-| Whole sign-off | SIGNOFF PASS | FAIL: 28 passed, `frozen` failed on an except entry that matched nothing (removed; `frozen` then passed alone) | run 14 |
+| Start cells moved | 0 | 0 | run 15, `frozen` |
+| Cells added | ≤ 1,000 | 468 | run 15, `frozen` |
+| Latency | 53 clocks | 53 in every run | run 15, `bench` |
+| Bench runs | all pass, RTL and netlists | 12 of 12 (`read_clear` and eleven twins); gate level passes | run 15, `bench`, `gatesim` |
+| Coverage, mutants | ≥ 90%; ≥ 85% and ≥ 70% | 98.6% lines, 98.7% branches; 27 of 30, 18 of 20 | run 15 |
+| Equivalence with revision 1's synthesis | proved | passes | run 15, `equiv` |
+| Setup at SS, hold | ≥ 0 | +2.5 ps; +1.9 ps at FF, +8.5 ps at TT, +15.1 ps at SS | run 15, `slack` |
+| Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 293.5 ps, 47.7 ps (own report); sign-off skew 33.6 ps | run 15 |
+| IR drop, power | ≤ 2%; reported | 1.04%; 107.6 mW at TT, 1.32 mW leakage | run 15 |
+| Routed cells, SLVT share | ≤ 25% | 106,984, 10.4% | run 15, `size` |
+| Own checks | pass | all eight of `flow/signoff.sh`, `handoff_sdc` among them | run 15 |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 passed (record run); PASS, 30 passed with the release bars | run 15 |
 
 For the chip, revision 1 changes IDENT and adds READ_CLEAR, and comes with
 a new netlist, SPEF, Liberty and GDS. The LEF differs only in the
 threshold-implant obstructions, and the pins, metal obstructions, size
 and pin order are those of release 1.1 (integration notes, section 14).
 Release 1.1's views stay in `build/flow/views/` (`make views`).
+
+Release 1.1 is still built by the same commands: `make gds report`
+builds its final database from the locked RTL and flow, `make views`
+writes its views, and `make signoff-release1.1` signs it off with
+`signoff/cfr.toml`. Revision 1 starts from that database.
 
 ## Tools
 
@@ -185,7 +194,9 @@ function checks and the reset simulation of revision 1 run beside those of
 release 1.1. A trial of `.ci/run` on a clean clone of commit e554703 with
 an empty HOME passed in 13 minutes (777 s) on an idle machine, and one of
 commit 0e29c3f in 24 minutes (1,470 s) at low priority beside the
-detailed route of run 14. Later commits change documents only.
+detailed route of run 14. A trial of commit 68e43ea (release 1.2) passed
+in 13 minutes (791 s) beside synthesis and placement repair of run 15.
+Later commits change documents only.
 
 | Command | What it does |
 |---|---|
@@ -209,7 +220,7 @@ detailed route of run 14. Later commits change documents only.
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench under `signoff`, on RTL |
-| `make signoff` | rebuilds release 1.1 to GDS and routes the revision 1 ECO alone, then signs off release 1.1 (`signoff/cfr.toml`) beside the rest of revision 1, and then revision 1 (`signoff/cfr_rev1.toml`); each sign-off runs the own checks (`flow/signoff.sh`) with its views written beside it; `RECORD=1` renews the records in `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; release 1.1 took 4 hours 30 minutes from a clean checkout in run 13 and 2 hours 12 minutes to its report stage in run 14; the revision 1 ECO adds about 35 minutes and its sign-off about 40 |
+| `make signoff` | rebuilds release 1.1 to GDS and routes the revision 1 ECO alone, then signs off release 1.1 (`signoff/cfr.toml`) beside the rest of revision 1, and then revision 1 (`signoff/cfr_rev1.toml`); each sign-off runs the own checks (`flow/signoff.sh`) with its views written beside it; `RECORD=1` renews the records in `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, applies the release bars; run 15 took 3 hours 0 minutes from a clean checkout, 2 hours 5 minutes of them to release 1.1's reports (run 13 took 4 hours 30 minutes for release 1.1 alone) |
 
 Each stage saves a database in `build/flow/` and reruns only when the
 content of its inputs changes.
