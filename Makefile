@@ -328,7 +328,7 @@ REV1_RTL      = $(patsubst rtl/%,$(REV1)/rtl/%,$(RTL))
 REV1_ENV     := CFR_ROOT=$(CURDIR) CFR_BUILD=$(CURDIR)/$(REV1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 REV1_ORFS    := $(CURDIR)/$(REV1_BUILD)/orfs
 
-.PHONY: rev1-sources rev1-synth rev1-logic rev1-eco rev1-fill rev1-gds rev1-report rev1-views
+.PHONY: rev1-sources rev1-synth rev1-logic rev1-eco rev1-fill rev1-gds rev1-report rev1-views rev1-picture
 .PHONY: rev1-reset-sim rev1-function
 
 # build/rev1 is a source tree of its own: the patched RTL, testbench
@@ -413,6 +413,12 @@ rev1-views: $(REV1_BUILD)/reports/clock.rpt
 
 rev1-leakage: $(REV1_BUILD)/6_final.odb
 	$(call LEAKAGE_RUN,$(REV1_ENV),$(REV1_BUILD))
+
+# The committed picture of revision 1: its gates in black over the
+# units of release 1.1 (runs/rev1_gates.png)
+rev1-picture: $(REV1_BUILD)/6_final.odb
+	klayout -zz -r flow/layout_picture.py -rd def=$(REV1_BUILD)/6_final.def \
+	  -rd out=runs/rev1_gates.png -rd "highlight=^rev1_" -rd "highlight_label=revision 1 gates"
 
 rev1-reset-sim: rev1-sources
 	tests/reset/run_reset.sh build/rev1/reset $(REV1)

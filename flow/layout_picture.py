@@ -3,6 +3,10 @@
 # ------------------------------------------------------------------
 #
 # klayout -zz -r flow/layout_picture.py -rd def=DEF -rd out=PNG [-rd width=900] [-rd routed=1]
+#         [-rd highlight=REGEX -rd highlight_label=TEXT]
+#
+# With highlight, the cells whose names match REGEX are drawn in black
+# on top, each at least 1 um square, and the units in lighter shades.
 
 import collections
 import os
@@ -13,6 +17,8 @@ def_path = globals()["def"]
 out_path = globals()["out"]
 width = int(globals().get("width", 900))
 routed = globals().get("routed") == "1"
+highlight = re.compile(globals()["highlight"]) if globals().get("highlight") else None
+highlight_label = globals().get("highlight_label", "highlighted cells")
 
 # ==================================================================
 # Units
@@ -68,6 +74,10 @@ for label, colour, instances in shared_units:
     groups.append({"label": label, "colour": colour, "cells": []})
 buffer_group = len(groups)
 groups.append({"label": buffer_label, "colour": buffer_colour, "cells": []})
+if highlight:
+    for group in groups:
+        group["colour"] = lighter(group["colour"], 0.6)
+highlighted = []
 
 # Cells that OpenROAD adds (clkbuf_*, rebuffer*, split*, input*) carry
 # no module path. Yosys names contain "$" or read _123_, so a top-level
@@ -175,8 +185,15 @@ for instance in top.each_inst():
     box = instance.dcplx_trans * box
     if master.name.startswith("fakeram"):
         srams.append((name.replace("\\", ""), box))
+    elif highlight and highlight.search(name.replace("\\", "")):
+        centre = box.center()
+        half_x = max(box.width(), 1.0) / 2
+        half_y = max(box.height(), 1.0) / 2
+        highlighted.append(pya.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y))
     else:
         groups[group_of(name)]["cells"].append(box)
+if highlight and not highlighted:
+    raise SystemExit(f"layout_picture: no cell matches {highlight.pattern}")
 
 # ==================================================================
 # Pins
@@ -226,7 +243,7 @@ side_label_chars = max([len(key) for edge in ("west", "east") for _, key in edge
 side_margin = tick_length + 6 + side_label_chars * char_width + 4
 north_margin = tick_length + 5 + text_height + 8 if edges["north"] else 12
 south_margin = tick_length + 5 + text_height + 8 if edges["south"] else 12
-legend_rows = 1 + max((len(branch_units) + 1) // 2, len(shared_units) + 1, 3)
+legend_rows = 1 + max((len(branch_units) + 1) // 2, len(shared_units) + 1, 4 if highlight else 3)
 legend_height = legend_rows * 17 + 8
 
 scale = (width - 2 * side_margin) / die.width()
@@ -286,6 +303,10 @@ for name, (source, colour) in routing.items():
 if core is not None:
     add_layer(0xffffff, 0x8a8a8a, dither=hollow, line_style=dashed).insert(core)
 add_layer(0xffffff, 0x303030, dither=hollow).insert(die)
+
+highlight_shapes = add_layer(0x000000, 0x000000)
+for box in highlighted:
+    highlight_shapes.insert(box)
 
 sram_fill = add_layer(0xffffff, 0x202020)
 sram_frame = add_layer(0xffffff, 0x202020, dither=hollow, line_width=2)
@@ -409,7 +430,7 @@ column_pixels = [
     27 + 6 + char_width * max(len(label) for label in branch_labels[:half]),
     27 + 6 + char_width * max(len(label) for label in branch_labels[half:]),
     12 + 6 + char_width * max(len(label) for label in shared_labels),
-    char_width * max(len("SRAM macro") + 2, len(die_label)),
+    char_width * max(len("SRAM macro") + 2, len(die_label), len(highlight_label) + 10 if highlight else 0),
 ]
 legend_edge = 8
 spacing = (width - 2 * legend_edge - sum(column_pixels)) / (len(column_pixels) - 1)
@@ -434,7 +455,12 @@ sram_frame.insert(swatch(sram_fill, x, 1))
 add_text("SRAM macro", x + swatch_width + label_gap, row_y(1))
 pin_marks.insert(pya.DBox(x, row_y(2) - half_tick, x + tick, row_y(2) + half_tick))
 add_text("I/O pin", x + swatch_width + label_gap, row_y(2))
-add_text(die_label, x, row_y(3))
+if highlight:
+    swatch(highlight_shapes, x, 3)
+    add_text(f"{highlight_label} ({len(highlighted)})", x + swatch_width + label_gap, row_y(3))
+    add_text(die_label, x, row_y(4))
+else:
+    add_text(die_label, x, row_y(3))
 
 # ==================================================================
 # Render
@@ -462,6 +488,8 @@ view.max_hier()
 view.save_image_with_options(out_path, width, height, 0, 1, 0, view_box, False)
 
 print(f"layout_picture: {len(srams)} SRAMs, {len(pins)} pins")
+if highlight:
+    print(f"layout_picture: {len(highlighted)} cells match {highlight.pattern}")
 for index, group in enumerate(groups):
     if index < len(branch_units):
         second = groups[len(branch_units) + index]
