@@ -184,6 +184,10 @@ LVTP, RVTN, RVTP, SLVTN and SLVTP) differ: 81 lines of release 1.1 and
 96 of revision 1, which follow the new and swapped cells. No metal
 obstruction differs. The pin-order files ``cfr_pins.txt`` are identical.
 
+The picture ``runs/rev1_gates.png`` (``make rev1-picture``, after the
+run, at commit f429311 on the same databases) shows the 468 new cells
+over release 1.1's units.
+
 5 Not done
 ==========
 

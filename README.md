@@ -135,6 +135,17 @@ swapped to SLVT where the extraction finds a short path
 (`flow/rev1_swap.tcl`). It is signed off by `signoff/cfr_rev1.toml` with
 the same limits and a `[frozen]` table against release 1.1.
 
+![Revision 1 gates over release 1.1's units](runs/rev1_gates.png)
+
+The picture shows the 468 cells that revision 1 adds, in black, over the
+placed units of release 1.1 in lighter shades. Most of them lie in one
+cluster at the centre, where they drive the count registers of both
+branches and of the configuration handler, and a row runs west to the
+packet parser's registers. It
+was drawn from run 15's final database of revision 1 by `make
+rev1-picture` (`flow/layout_picture.py` with a name pattern, each new
+cell drawn at least 1 µm square so that it shows).
+
 The figures of revision 1 come from run 15 (commit 68e43ea,
 `runs/run15_release12.rst`), one `make signoff` of both levels from a
 clean clone. They equal run 14's, where the ECO was written
@@ -216,6 +227,7 @@ Later commits change documents only.
 | `make rev1-function` | bench, coverage and mutants of revision 1 (`signoff/cfr_rev1.toml`) |
 | `make rev1-eco` | the revision 1 gates placed and routed on release 1.1's final database (`flow/rev1_eco.tcl`, `build/rev1/flow/7_2_route.odb`) |
 | `make rev1-gds`, `rev1-report`, `rev1-views` | final database, GDS, extraction and views of revision 1 |
+| `make rev1-picture` | `runs/rev1_gates.png`, revision 1's gates over the units (KLayout, about 10 s) |
 | `make reset-sim` | four-state reset simulation in Icarus (3 s) |
 | `make scan-sim` | shift through all 16 chains of the placed netlist (about 9 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
