@@ -42,7 +42,8 @@ the lock and the comparison of 18 figures with the record, and 4 had
 nothing to judge. **Release 1.1** is commit 1677a3c (tag `release-1.1`).
 `make signoff RELEASE=1` on run 11's final database read SIGNOFF PASS
 with 29 checks passed. Release 1.0 was commit d53ca76, on run 8's
-database. Later commits change documents only and are not released. The
+database. Later commits change only documents, the picture script
+(`flow/layout_picture.py`) and its make target, and are not released. The
 figures in this README are those of runs 11 and 15, whose sign-offs ran
 at commits 1677a3c (release 1.1) and 68e43ea (both levels).
 
@@ -207,7 +208,8 @@ an empty HOME passed in 13 minutes (777 s) on an idle machine, and one of
 commit 0e29c3f in 24 minutes (1,470 s) at low priority beside the
 detailed route of run 14. A trial of commit 68e43ea (release 1.2) passed
 in 13 minutes (791 s) beside synthesis and placement repair of run 15.
-Later commits change documents only.
+A trial of commit 0add5a1 (documents and the picture target after
+release 1.2) passed in 11 minutes (657 s) on an idle machine.
 
 | Command | What it does |
 |---|---|
