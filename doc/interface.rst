@@ -334,7 +334,8 @@ interval. At the end of interval j the threshold unit computes::
    T_pow = min(2^32 − 1, max(FLOOR, (RATIO × mean) >> 12))
    T_amp = floor(sqrt(T_pow))
 
-RATIO and FLOOR are the values in use for the last sample of interval j.
+RATIO and FLOOR are the values in use for the sample at edge n + 6, where n
+is the last sample of interval j.
 
 The pair from interval j is used from the first sample after interval
 j + 1 ends, and stays in use through interval j + 2. It is used only if the

@@ -306,8 +306,10 @@ Revision 1 is built as an ECO on the layout of release 1.1 (section 8).
 -------------------
 
 ``cfr_threshold`` serves both branches and computes the adaptive
-threshold pair of the interface specification, section 7. The division by
-2^N is a shift by the N that came with the sum. The ratio product is
+threshold pair of the interface specification, section 7. It latches
+RATIO and FLOOR when the interval sum arrives from the pre-limit meter,
+which sets the edge given there. The division by 2^N is a shift by the N
+that came with the sum. The ratio product is
 saturated and compared with FLOOR, and T_amp is found by a sequential
 square root with one register per result bit, 16 steps in all. A request
 takes about 20 clocks. The requests of both branches in one clock are held

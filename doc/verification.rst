@@ -328,9 +328,10 @@ edge at which a packet ends.
    SAMPLES_CLIPPED             edge m + 52
    POWER_PRE, POWER_POST       edges n + 5 and n + 57 for the last sample n
    Histogram bin               edge m + 56
-   Adapted pair of interval j  computed with RATIO and FLOOR in use at its last
-                               sample, in use from the edge after the last sample
-                               of interval j + 1
+   Adapted pair of interval j  computed with RATIO and FLOOR in use for the
+                               sample at edge n + 6, where n is its last sample,
+                               in use from the edge after the last sample of
+                               interval j + 1
    ==========================  ===================================================
 
 5 Decisions beyond the specification

@@ -75,14 +75,17 @@ PEAK_COUNT_DELAY = 13
 CLIP_COUNT_DELAY = 52
 PRE_METER_DELAY  = 5
 POST_METER_DELAY = 57
+THRESHOLD_LATCH  = 6
 HISTOGRAM_DELAY  = 56
 WRITE_DELAY      = 2
 RESPONSE_DELAY   = 4
 CLAIM_DELAY      = 12
 BUSY_END         = 76
 
-# Readback of a histogram is only defined with the bins at rest. The
-# margins below keep every checked read clear of counting and of a sweep.
+# The model follows histogram reads and clears only with the bins at
+# rest, not the timing of the interface specification, section 5.2,
+# under live counting. It refuses a read or clear within these margins
+# of counting and of a sweep.
 HISTOGRAM_QUIET  = 64
 CLEAR_SWEEP      = 200
 
@@ -430,9 +433,13 @@ class CfrModel:
 
         total = branch.total
         interval = branch.interval
-        pair = adapted_pair(total, branch.interval_log, branch.ratio, branch.floor)
-        result = Adapted(j, pair, bool(branch.control & 2))
-        branch.interval_ends.append((j, interval, branch.interval_log, pair))
+        interval_log = branch.interval_log
+        result = Adapted(j, None, bool(branch.control & 2))
+
+        def latch_pair():
+            # RATIO and FLOOR in use for the sample at edge n + 6
+            result.pair = adapted_pair(total, interval_log, branch.ratio, branch.floor)
+            branch.interval_ends.append((j, interval, interval_log, result.pair))
 
         def update_pre():
             branch.power_pre = total
@@ -442,6 +449,7 @@ class CfrModel:
 
         self.at(j + PRE_METER_DELAY, update_pre)
         self.at(j + POST_METER_DELAY, update_post)
+        self.at(j + THRESHOLD_LATCH, latch_pair)
 
         if branch.previous:
             branch.apply_at[j + 1] = branch.previous
