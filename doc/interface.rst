@@ -26,9 +26,9 @@ The ports are listed in the table below. Every input is synchronous to
 
 .. table:: Ports
 
-   ====================  ====  ====  =====  ==========================================
+   ====================  ====  ====  =====  ============================================
    Port                  Dir   Bits  Edge   Use
-   ====================  ====  ====  =====  ==========================================
+   ====================  ====  ====  =====  ============================================
    tx0_in_valid          in    1     west   branch 0 sample valid
    tx0_in_i, tx0_in_q    in    16    west   branch 0 sample
    cfg_in_valid          in    1     west   configuration lane framing
@@ -37,17 +37,17 @@ The ports are listed in the table below. Every input is synchronous to
    tx1_in_valid          in    1     west   branch 1 sample valid
    tx1_in_i, tx1_in_q    in    16    west   branch 1 sample
    tx0_out_valid         out   1     east   branch 0 sample valid
-   tx0_out_i, tx0_out_q  out   16    east   branch 0 sample
+   tx0_out_i, tx0_out_q  out   16    east   branch 0 sample, 0 while tx0_out_valid is 0
    cfg_out_valid         out   1     east   response framing
    cfg_out_data          out   16    east   response word, 0 while cfg_out_valid is 0
    tx1_out_valid         out   1     east   branch 1 sample valid
-   tx1_out_i, tx1_out_q  out   16    east   branch 1 sample
+   tx1_out_i, tx1_out_q  out   16    east   branch 1 sample, 0 while tx1_out_valid is 0
    clk                   in    1     north  clock, 1228.8 MHz
    rst_n                 in    1     north  synchronous reset, active low
    scan_en               in    1     north  scan shift enable, 0 in functional mode
    scan_in               in    16    north  scan chain inputs
    scan_out              out   16    north  scan chain outputs
-   ====================  ====  ====  =====  ==========================================
+   ====================  ====  ====  =====  ============================================
 
 3 Sample stream
 ===============
@@ -141,6 +141,10 @@ header included, are:
    0x6     READ_CLEAR    1       register address (revision 1 only)
    ======  ============  ======  ==============================================
 
+Argument bits that the table does not list, bit 7 of a WRITE_WINDOW and
+bits 7:1 of a READ_HIST or CLEAR_HIST, are ignored, and so are bits 15:12
+of word 1 of a WRITE_WINDOW.
+
 A packet of L words that starts at edge h is complete when
 ``cfg_in_valid`` is low at edge E = h + L. Its data are held until then, and
 nothing is written or requested before edge E. A packet whose valid falls
@@ -164,7 +168,9 @@ branch's engines is busy at edge E and the branch was disabled for every
 sample on the input ports from edge E − 12 to edge E. Otherwise it is
 dropped and counted in WINDOW_REJECTS, because the single SRAM port is
 taken by tap reads. An engine claimed by the peak that was on the input
-ports at edge n is busy from edge n + 12 to edge n + 76.
+ports at edge n is busy from edge n + 12 to edge n + 76. Edges up to the
+last ignored edge of a reset, k + 3 (section 4), count as disabled for
+this check.
 
 5.2 Reads and responses
 -----------------------
@@ -190,14 +196,16 @@ occupies the lane from edge E + 1 to edge E + 3 + W, and a read request
 that completes in that time is dropped and counted in READS_DROPPED. A
 read of an unmapped address counts in PACKET_ERRORS instead, even then. Between two responses ``cfg_out_valid`` is low for at
 least one edge. A READ_REG response carries the value held at edge E. A
-READ_HIST response reads the bins one after another, so it is an exact
-snapshot only while the branch's histogram enable bit is 0.
+READ_HIST response reads the bins one after another, so it is a snapshot
+of one edge only while the branch counts no sample.
 
-A CLEAR_HIST accepted at edge E zeroes every bin of the branch. Bins read
-as 0 from edge E + 1, while a sweep of 128 clocks clears the SRAM behind
-them. The same holds after reset from edge L. Samples counted during a
-sweep, and a READ_HIST or CLEAR_HIST within 64 edges of a counted sample,
-have no defined outcome beyond the rule of section 8.
+A CLEAR_HIST zeroes every bin of the branch, while a sweep of 128 clocks
+clears the SRAM behind them. Bin i of a READ_HIST accepted at edge E
+counts the samples at edge E + 4i − 58 or earlier. A CLEAR_HIST accepted
+at edge E removes the counts of samples at edge E − 56 or earlier, and
+later samples are counted, also during the sweep. A reset removes every
+count and starts the same sweep, and the samples accepted after it are
+counted, also during that sweep.
 
 6 Register map
 ==============
@@ -218,7 +226,8 @@ has the registers below at address 0x10 × b + offset.
                                                  8 are stored as 8)
    0x1     AMPLITUDE          rw    0x0000_FFFF  bits 15:0 manual T_amp
    0x2     RATIO              rw    0x0000_1000  bits 15:0 ratio, unsigned Q4.12
-   0x3     FLOOR              rw    0x0010_0000  T_pow floor in adaptive mode
+   0x3     FLOOR              rw    0x0010_0000  bits 31:0 T_pow floor in adaptive
+                                                 mode
    0x4     THRESHOLD_POWER    ro    0xFFFE_0001  T_pow in use
    0x5     THRESHOLD_AMP      ro    0x0000_FFFF  T_amp in use
    0x6     POWER_PRE          ro    0            last completed pre-limit interval sum
@@ -323,8 +332,9 @@ detection, its depth and its clip, however long the sample stays in the
 pipeline.
 
 In manual mode (CONTROL bit 1 = 0) the pair is (AMPLITUDE², AMPLITUDE),
-and a write takes effect as in section 5.1. After reset the pair is
-(65,535², 65,535), so nothing is limited until software writes.
+and a write takes effect as in section 5.1. In adaptive mode a write of
+AMPLITUDE leaves the pair in use. After reset the pair is (65,535²,
+65,535), so nothing is limited until software writes.
 
 In adaptive mode the pre-limit meter ends an interval after 2^N valid
 samples. N is the value in use for the first valid sample of the
@@ -339,13 +349,13 @@ is the last sample of interval j.
 
 The pair from interval j is used from the first sample after interval
 j + 1 ends, and stays in use through interval j + 2. It is used only if the
-branch was in adaptive mode at the last sample of interval j and the mode
-bit in use did not change from that sample up to the edge at which the
-pair would apply. The pair applies at the edge after the last sample of
-interval j + 1. A switch from manual to adaptive
-keeps the manual pair until such a pair exists. A switch from adaptive to
-manual takes effect at once (section 5.1). Requests of both branches in
-one clock are served branch 0 first.
+branch was in adaptive mode at the last sample n of interval j, and it is
+discarded if the mode bit in use changes at any edge after n, up to and
+including the edge at which the pair would apply. The pair applies at the
+edge after the last sample of interval j + 1. A switch from manual to
+adaptive keeps the manual pair until such a pair exists. A switch from
+adaptive to manual takes effect at once (section 5.1). Requests of both
+branches in one clock are served branch 0 first.
 
 Reset restarts the interval counts. A new N is latched at the start of
 the next interval, so that every interval is summed and divided with one N.
@@ -362,17 +372,19 @@ the edge n at which the sample concerned was on the input ports.
 
 .. table:: Update edges
 
-   =====================  ===============================================
-   Register               Updated at
-   =====================  ===============================================
-   PEAKS, PEAKS_MISSED    n + 13, for a qualified peak at n
-   SAMPLES_CLIPPED        n + 52, for a clipped sample at n
-   POWER_PRE              n + 5, where n is the interval's last valid sample
-   POWER_POST             n + 57, for the same n
-   THRESHOLD_POWER, _AMP  hold the pair of the sample at edge E − 1
-   histogram bins         not before n + 56, and see section 5.2 for
-                          READ_HIST
-   =====================  ===============================================
+   ============================================  ===============================================
+   Register                                      Updated at
+   ============================================  ===============================================
+   PEAKS, PEAKS_MISSED                           n + 13, for a qualified peak at n
+   SAMPLES_CLIPPED                               n + 52, for a clipped sample at n
+   POWER_PRE                                     n + 5, where n is the interval's last valid
+                                                 sample
+   POWER_POST                                    n + 57, for the same n
+   THRESHOLD_POWER, _AMP                         hold the pair of the sample at edge E − 1
+   histogram bins                                n + 56, and section 5.2 gives what a
+                                                 READ_HIST returns
+   PACKET_ERRORS, WINDOW_REJECTS, READS_DROPPED  by edge E + 1, for a packet that ends at edge E
+   ============================================  ===============================================
 
 Every CONTROL bit applies per sample, as in section 5.1. The histogram
 enable bit and the enable bit of a sample travel with it to the output.

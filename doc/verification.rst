@@ -32,10 +32,12 @@ the clip gain of the DR-1 sample, rounding, the bin index at every step
 constant, the saturated threshold and the response and latency timing.
 
 The model refuses to produce expectations where the specification leaves the
-outcome open. A READ_HIST or CLEAR_HIST within 64 edges of a histogram count,
-a count during a readback of the same branch or within 200 edges after a
-clear, a claim before the window is loaded, and a reset pulse shorter than
-6 edges all stop the generator with an error. An SRAM preload (section 2)
+outcome open, and where the model does not follow the histogram's timing
+under live counting (interface specification, section 5.2). A claim before
+the window is loaded, a reset pulse shorter than 6 edges, a READ_HIST or
+CLEAR_HIST within 64 edges of a histogram count, and a count during a
+readback of the same branch or within 200 edges after a clear all stop the
+generator with an error. An SRAM preload (section 2)
 is refused unless its bin is at zero, the branch has not counted for 64
 edges, no readback of the branch is under way, the last reset or clear is
 more than 200 edges back and the low byte of the word is zero.
@@ -337,36 +339,54 @@ edge at which a packet ends.
 5 Decisions beyond the specification
 ====================================
 
-The model fixes the points below, which the specification leaves open. The
-runs depend on the ones marked checked.
+The model fixes the point below, which the specification leaves open.
 
-- Outputs stop with the first edge that samples ``rst_n`` low, as given in
-  section 4. A response cut by a reset is listed with the number of words
-  that left (checked in reset_traffic).
-- A packet whose end falls on an ignored edge is lost. The runs keep the
-  lane low at such edges, so this is not checked.
-- An adapted pair is discarded when the mode bit in use changes at any edge
-  after the last sample of its interval, up to and including the edge at
-  which it would apply (checked in mode_switch). AMPLITUDE writes in
-  adaptive mode do not change the pair in use (checked).
-- Register bits that the map does not list read as 0 and ignore writes
-  (checked in readback for CONTROL, AMPLITUDE and RATIO).
-- A READ_REG of an unmapped address counts in PACKET_ERRORS even while a
-  response is going out. Argument bits that an opcode does not use, and bits
-  15:12 of the first WRITE_WINDOW data word, are ignored.
-- Bins read as zero from the edge of a reset or of a CLEAR_HIST, also during
-  the 128-clock sweep (checked by reads at k + 4 and one edge after a clear).
-- Window SRAM contents survive a reset. Edges before a reset count as
-  disabled for the window write check.
 - In revision 1 a three-word packet with opcode 0x6 counts in
   PACKET_ERRORS at h + 1, as too long, where release 1.1 counts it at h as
   an unknown opcode. No read can fall between the two edges (checked in
   packets_rev1).
+
+Two properties of the arithmetic are shown by the runs.
+
 - ``sat16`` never limits, because no gain exceeds 1.0. The corner run shows
   -32768 at unity gain and at gains near one half.
 - One Newton step leaves the clip up to 6.8 LSB under T and about 1 LSB over
   it at T_amp = 16384, depending on the seed interval. The DR-1 sample is
   0.4 LSB under T.
+
+The runs below reach these rules of the interface specification:
+
+- reset_traffic: the outputs and a response cut by a reset (section 4). A
+  cut response is listed with the number of words that left.
+- mode_switch: the discard of an adapted pair on a change of the mode bit,
+  and an AMPLITUDE write in adaptive mode (section 7).
+- readback: register bits that the map does not list, for CONTROL,
+  AMPLITUDE and RATIO (section 6).
+- reset_traffic and histogram: bins at zero after a reset and after a
+  clear (section 5.2), by reads at k + 4 and one edge after a clear.
+- packets: window SRAM contents across a reset (section 4), since the
+  windows of branch 0 use taps written before its first reset.
+- read_clear: a read of an unmapped address while a response goes out
+  (section 5.2). No release 1.1 run sends one.
+- read_clear: reads of PACKET_ERRORS, WINDOW_REJECTS and READS_DROPPED
+  accepted two edges after the edge at which the model counts an event of
+  theirs (section 8). No release 1.1 run reads them that soon.
+
+No run is written to reach the following rules, and none of them is
+checked:
+
+- a packet that ends at an ignored edge (section 4), since the runs keep
+  the lane low at such edges;
+- the argument bits and bits 15:12 of word 1 of a WRITE_WINDOW that are
+  ignored (section 5);
+- edges up to the end of a reset counting as disabled for the window
+  write check (section 5.1): the packets run writes windows within 12
+  edges after a reset, but its branch was disabled before the reset;
+- the edge n + 6 at which RATIO and FLOOR are taken for an adapted pair
+  (section 7), since no run brings a write of either into use within
+  twelve edges of an interval end;
+- histogram reads and clears under live counting (section 5.2), which the
+  model refuses (section 1).
 
 6 Case files
 ============
