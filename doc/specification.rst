@@ -658,7 +658,14 @@ are derived below.
 
 Every input is captured by a register at the west edge and every output
 leaves from a register at the east edge, with no logic between the pin and
-the register.
+the register, except on three paths. ``rst_n`` gates the D inputs of the
+stream output registers and of the response lane registers at the east
+edge. ``tx0_in_valid`` and ``tx1_in_valid`` gate the data of their input
+registers, which force invalid samples to 0, and the interval count.
+``cfg_instance_id`` is compared with ``cfg_in_data`` bits 15:12 ahead of a
+register. These paths start at inputs and have the input budget of the
+table, which covers their gates, and ``rst_n`` reaches the east-edge
+registers within it.
 
 6.3 SRAM read
 -------------
