@@ -39,7 +39,7 @@ proc bus {name high} {
 
 # One grid of 87 slots serves both edges, north to south. Slot
 # pitch is the largest multiple of the 0.064 um M6 pitch that fits
-# the core height (135.0 um / 87 gives 24 x 0.064 = 1.536 um), and
+# the core height (132.84 um / 87 gives 23 x 0.064 = 1.472 um), and
 # the grid is centred on the core. M4 slots move to the nearest M4
 # track, by the same amount on both edges.
 set west [concat \
