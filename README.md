@@ -43,7 +43,10 @@ nothing to judge. **Release 1.1** is commit 1677a3c (tag `release-1.1`).
 `make signoff RELEASE=1` on run 11's final database read SIGNOFF PASS
 with 29 checks passed. Release 1.0 was commit d53ca76, on run 8's
 database. Later commits change only documents, the picture script
-(`flow/layout_picture.py`) and its make target, and are not released. The
+(`flow/layout_picture.py`) and its make target, the edge at which the
+reference model takes RATIO and FLOOR for an adapted pair (every case
+file stays as it was) and a comment in `flow/io_pins.tcl`, and are not
+released. The
 figures in this README are those of runs 11 and 15, whose sign-offs ran
 at commits 1677a3c (release 1.1) and 68e43ea (both levels).
 
@@ -65,8 +68,8 @@ Runs are numbered as in `runs/runs.rst`.
 | Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL; gate-level runs pass on both netlists | run 11, `bench`, `gatesim` |
 | Line and branch coverage | ≥ 90% | 98.6% of lines, 98.6% of branches | run 11, `coverage` |
 | Mutants caught | ≥ 85% of 30, ≥ 70% of 20 | 27 of 30 (90.0%, 2 more equivalent), 18 of 20 (90.0%, 3 more equivalent); 5 survivors listed in the verification plan, section 8 | runs 11 and 14, `mutants` |
-| Setup at SS, extracted | WNS ≥ 0 | +6.1 ps in func after the buffer ECO (+0.7 ps before it, and before and after the ten threshold swaps); shift +4.17 ns | run 11, `slack` |
-| Hold, extracted | ≥ 0 | +3.3 ps at FF, +9.0 ps at TT, +16.8 ps at SS | run 11, `slack` |
+| Setup at SS, extracted | WNS ≥ 0 | estimate: +6.1 ps in func after the buffer ECO (+0.7 ps before it, and before and after the ten threshold swaps); shift +4.17 ns | run 11, `slack` |
+| Hold, extracted | ≥ 0 | +3.3 ps at FF (estimate), +9.0 ps at TT, +16.8 ps at SS (estimate) | run 11, `slack` |
 | Slew at SS | ≤ 320 ps | 0 pins over (13 of 13 items) | run 11, `electrical` |
 | Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 289.2 ps, 47.5 ps (own report, extracted); sign-off: mean arrival 239.6 ps, skew 31.9 ps; clock slew 26.3 ps at TT (limit 60) | run 11, `make report`, `clocks` |
 | SLVT share | ≤ 25% of cells | 10.4% of 106,516 routed cells (4.4% RVT, 85.2% LVT) | run 11, `flow/report_size.tcl` |
@@ -76,10 +79,16 @@ Runs are numbered as in `runs/runs.rst`.
 | Routing | no overflow, no DRC, M1 to M7 | 0 overflow, 0 router violations (also after the ECO route), `routing` and `drc` pass | run 11 |
 | RTL against the final netlist | match | passes: every register paired, 835 of 40,989 compare points rest on 20,000 random cycles | run 11, `rtl` |
 | LVS | clean | passes | run 11, `lvs` |
-| Static IR drop | ≤ 2% per rail | VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 11, `ir` |
-| Power, workload run | reported | 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 11, `power` |
+| Static IR drop | ≤ 2% per rail | estimate: VDD 1.04% (7.3 mV), VSS 1.03% (7.2 mV) at TT | run 11, `ir` |
+| Power, workload run | reported | estimate: 107.6 mW at TT (49.5 mW of it in the SRAMs, 17.4 mW in the clock) | run 11, `power` |
 | Cells | about 52,000 plus 8 SRAMs | 97,821 synthesised (79,099 without buffers and inverters), 106,516 routed, 8 SRAMs | run 11 |
 | Liberty against extracted port slack | within 10 ps at SS, TT, FF | 204 ports, 0 outside 10 ps at every corner; largest differences 5.5 / 6.3 ps (SS), 2.1 / 2.6 ps (TT), 1.4 / 1.7 ps (FF), setup / hold | run 11, `flow/check_models.py` |
+
+The figures marked estimate rest on the typical-only fakeram7 views
+(integration notes, section 12): setup and hold at SS and FF on the
+SRAM arcs, which the constraints derate by 10%, and the SRAM power, to
+which the sign-off adds 2 mW per 64 × 28 SRAM and 5 mW per 128 × 64 SRAM,
+and which feeds the IR drop. The same holds for revision 1's table.
 
 Setup closed before the ECO for the first time. The fitted wire RC of
 `runs/run6_rc_correlation.rst`, now used for every estimate before
@@ -162,9 +171,9 @@ SLVT in place) and 1,732 nets rerouted.
 | Bench runs | all pass, RTL and netlists | 12 of 12 (`read_clear` and eleven twins); gate level passes | run 15, `bench`, `gatesim` |
 | Coverage, mutants | ≥ 90%; ≥ 85% and ≥ 70% | 98.6% lines, 98.7% branches; 27 of 30, 18 of 20 | run 15 |
 | Equivalence with revision 1's synthesis | proved | passes | run 15, `equiv` |
-| Setup at SS, hold | ≥ 0 | +2.5 ps; +1.9 ps at FF, +8.5 ps at TT, +15.1 ps at SS | run 15, `slack` |
+| Setup at SS, hold | ≥ 0 | +2.5 ps (estimate); +1.9 ps at FF (estimate), +8.5 ps at TT, +15.1 ps at SS (estimate) | run 15, `slack` |
 | Clock insertion, skew at SS | ≤ 350 ps, ≤ 80 ps | 293.5 ps, 47.7 ps (own report); sign-off skew 33.6 ps | run 15 |
-| IR drop, power | ≤ 2%; reported | 1.04%; 107.6 mW at TT, 1.32 mW leakage | run 15 |
+| IR drop, power | ≤ 2%; reported | 1.04% (estimate); 107.6 mW at TT (estimate), 1.32 mW leakage | run 15 |
 | Routed cells, SLVT share | ≤ 25% | 106,984, 10.4% | run 15, `size` |
 | Own checks | pass | all eight of `flow/signoff.sh`, `handoff_sdc` among them | run 15 |
 | Whole sign-off | SIGNOFF PASS | PASS, 28 passed (record run); PASS, 30 passed with the release bars | run 15 |
