@@ -218,7 +218,11 @@ commit 0e29c3f in 24 minutes (1,470 s) at low priority beside the
 detailed route of run 14. A trial of commit 68e43ea (release 1.2) passed
 in 13 minutes (791 s) beside synthesis and placement repair of run 15.
 A trial of commit 0add5a1 (documents and the picture target after
-release 1.2) passed in 11 minutes (657 s) on an idle machine.
+release 1.2) passed in 11 minutes (657 s) on an idle machine. A trial of
+commit 2e7763b (documents, the model's RATIO and FLOOR edge and a pin
+script comment) passed in 13 minutes (787 s), beside a build of the
+pins stage at commit a28ce3f, whose 2_pins.odb was byte-identical to
+the trial's.
 
 | Command | What it does |
 |---|---|
